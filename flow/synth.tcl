@@ -41,14 +41,39 @@ foreach module $blackboxes {
   }
 }
 
+# arrays and flop names
+# Unpacked arrays are read as memories. They are mapped to flops here, because the
+# memory passes in synth narrow a memory with a constant bit and then name its flops
+# by the narrowed positions. Flops are kept through synth so that opt_merge does not
+# fold one into an identical twin, which would leave a register of the RTL without a
+# partner.
+memory_collect
+memory_map
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffe} {t:$adffe} {t:$aldff} {t:$dffsr}
+
 # generic synthesis, flat within the level
 # Multipliers are Booth-encoded and adders get a Han-Carlson carry tree, because the
 # ripple adders and array multipliers of the default mapping miss the core period.
 # The carry-tree map infers a latch on its loop index for one-bit adders, which drives
 # nothing and is removed, so that warning is muted.
+# FSM extraction is off, so that state registers keep the encoding and names of the
+# RTL. The fine stage of synth is run here by hand, because its last opt would replace
+# a flop without reset whose next state is constant in the mapped gates (low bits of
+# the CORDIC angle) by that constant, leaving a register of the RTL without a partner.
+# That opt leaves the flops alone, and the opt after it keeps them with -keepdc.
 logger -nowarn {Latch inferred for signal .*_lcu_han_carlson.*\\j}
-synth -top $top -flatten -noabc -booth -extra-map +/choices/han-carlson.v
-opt -purge
+synth -top $top -flatten -nofsm -noabc -booth -run begin:fine
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map +/choices/han-carlson.v
+opt -fast -noff
+opt -purge -keepdc
+
+# The keep above also holds flops that drive nothing, so it is lifted once synth has
+# run and those flops are removed.
+setattr -unset keep {t:$_*DFF*}
+opt_clean -purge
 
 # register names
 splitnets

@@ -67,6 +67,12 @@ reason = "reg_rst_n is asserted asynchronously and released through reset_sync i
 
 [[crossing]]
 scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage"]
+reason = "core_rst_n is asserted asynchronously and released through reset_sync in the core domain"
+
+[[crossing]]
+scheme = "reset"
 from = ["adc_rst_n"]
 to = ["u_adc_reset.stage", "u_write_reset.stage"]
 reason = "adc_rst_n is asserted asynchronously and released through reset_sync, alone and together with the core reset for the FIFO write side"

@@ -355,12 +355,25 @@ module cotdr_tb;
     end
   endtask
 
+  // The design's assertions and the rise of reg_ack are judged only after the
+  // power-on reset. From a random start a flop whose reset is low at time zero
+  // sees no falling edge, so the reset synchronizers keep their random state
+  // until their first clock rises, and the partitions run unreset until then.
+  bit powered = 1'b0;
+
+  initial begin
+    $assertoff;
+    wait (core_rst_n === 1'b1);
+    powered = 1'b1;
+    $asserton;
+  end
+
   // port rules of the register interface
   logic previous_ack = 1'b0;
   logic [31:0] previous_rdata = '0;
 
   always @(reg_ack) begin
-    if (reg_ack === 1'b1 && reg_req !== 1'b1) fail("reg_ack rose without a request");
+    if (powered && reg_ack === 1'b1 && reg_req !== 1'b1) fail("reg_ack rose without a request");
     if (reg_ack === 1'b0 && reg_req === 1'b1 && reg_rst_n === 1'b1) fail("reg_ack fell while the request was high");
   end
 
