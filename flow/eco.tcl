@@ -41,12 +41,95 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# Hold first and without giving up setup, then setup by sizing and pin swaps only.
-# At the top the setup repair stops with RSZ-0074 on a net whose global route no
-# longer reaches its pins after detailed routing, so a stop there is reported and the
-# moves made until then are kept.
+# Hold first and without giving up setup, then setup by sizing and pin swaps only. A
+# stop of the setup repair is reported, and the moves made until then are kept.
+# The routed database keeps global routes that miss the antenna diodes added after
+# detailed routing, and at the top the setup repair stopped on one with RSZ-0074
+# (found route to 1 pins, expected 2). There the global route is made afresh first.
+if {$eco_global_route} {
+  dict for {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_report_file $build/6_3_eco_congestion_start.rpt
+}
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# SRAM inputs after hold repair
+# Hold repair puts delay cells in front of SRAM inputs without regard to the macros'
+# input slew limit of 0.5952 ns: on run backend-3 one data input read 0.623 ns here and
+# 0.630 ns in sign-off. Every SRAM input whose slow-corner slew is over
+# $eco_sram_input_slew gets a buffer between its driver and the pin.
+set slew_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [get_pins -quiet [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] != 1} {
+      utl::error FLW 513 "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    if {[get_property $pin slew_max] <= $eco_sram_input_slew} continue
+    lassign [$iterm getAvgXY] found x y
+    incr slew_buffers
+    insert_buffer -buffer_cell $eco_slew_buffer -net [get_nets [$net getName]] -load_pins $pin \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+                      [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+  }
+}
+utl::info FLW 514 "$slew_buffers SRAM inputs buffered for slew"
+
+# SRAM read paths
+# The tree builder balances each SRAM's clock with delay buffers, and a read path from
+# an SRAM can still miss setup on the routed wires (bank0 of run backend-4, by 0.048 ns
+# in sign-off). While one misses the margin, the last delay buffer ahead of that SRAM's
+# clock pin is taken out, together with any other SRAM that it alone drives. That
+# clocks them about 0.1 ns earlier, which only adds to the hold slack at their inputs,
+# whose setup has nanoseconds to spare.
+proc read_slack {name} {
+  sta::worst_slack_cmd max
+  set worst 1e9
+  foreach pin [get_pins $name/A_DOUT*] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+set advanced 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  set clock_pin [$inst findITerm A_CLK]
+  for {set step 0} {$step < $eco_sram_clock_advance} {incr step} {
+    if {[read_slack $name] >= $eco_sram_read_margin} break
+    set net [$clock_pin getNet]
+    set buffer ""
+    set sram_clocks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "A_CLK"} {
+        lappend sram_clocks $iterm
+      } else {
+        set sram_clocks {}
+        break
+      }
+    }
+    if {$buffer eq "" || ![llength $sram_clocks] || ![string match delaybuf_* [$buffer getName]]} break
+    set upstream [[$buffer findITerm A] getNet]
+    foreach iterm $sram_clocks { $iterm disconnect }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    foreach iterm $sram_clocks { $iterm connect $upstream }
+    set wire [$upstream getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr advanced
+  }
+}
+utl::info FLW 515 "$advanced SRAM clock delay buffers taken out"
 if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -verbose} message]} {
   utl::warn FLW 503 "setup repair stopped: $message"
 }

@@ -4,6 +4,9 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 100
 set cts_buffer_distance 300
+# A leaf with a clock pin over this slew at the slow corner gets a buffer beside its
+# sinks, for the 150 ps limit at the typical corner
+set far_leaf_slew 0.15
 set sram_clock_advance 1
 
 # trunk from the corner pin, in buffers of 16 every 300 um
@@ -46,6 +49,14 @@ set drt_violations_allowed 200
 # timing repair on the routed wires
 set eco_hold_margin 0.03
 set eco_setup_margin 0.0
+set eco_global_route 1
+
+# SRAM inputs over this slew at the slow corner after hold repair get a buffer
+set eco_sram_input_slew 0.50
+set eco_slew_buffer sg13g2_buf_2
+# SRAM read paths short of this setup slack get their clock up to so many delay buffers earlier
+set eco_sram_read_margin 0.05
+set eco_sram_clock_advance 3
 
 # final
 # Plain fill only, since the decap cells' Metal1 breaks M1.b. The partition's own layout

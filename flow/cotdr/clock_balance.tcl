@@ -1,3 +1,44 @@
+# far leaves
+# The gated trees of the drift tracker reach from each CORDIC stage to its tags beside
+# the spine, and on run top-1 the tree builder drove one group of tags over a long last
+# wire, with 155 ps of clock slew at the typical corner. Repeaters every 150 um instead
+# of 300 brought the global route into overflow at the spine's mouth. Instead, each
+# leaf whose slowest clock pin is over far_leaf_slew at the slow corner gets a buffer
+# at its sinks' centroid.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+sta::worst_slack_cmd max
+set far_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(buf|dlygate|s?lgcp)} [$master getName]]} {
+      set loads {}
+      break
+    }
+    lappend loads $iterm
+  }
+  if {$driver eq "" || ![llength $loads]} continue
+  set pins [get_pins [lmap iterm $loads {
+    string cat [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  }]]
+  set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+  if {$slew <= $far_leaf_slew} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]] / double([llength $loads])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]] / double([llength $loads])}]
+  insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+    -buffer_name clkfar_$far_leaves -net_name clkfar_${far_leaves}_out
+  [[lindex $loads 0] getNet] setSigType CLOCK
+  incr far_leaves
+}
+puts "far leaves: $far_leaves buffers"
+estimate_parasitics -placement
+
 # partition balance
 # A partition's registers see its pin arrival plus the mean latency inside it, from its
 # slow view. Delay cells go ahead of the top's own tree root until the top's registers
@@ -41,6 +82,63 @@ while {1} {
   insert_buffer -buffer_cell $cell -net [[[$root findITerm A] getNet] getName] -load_pins clktop_root/A \
     -location [list [expr {$root_x - 2.0 * $added}] $root_y] -buffer_name clkbalance_$added
   [[$root findITerm A] getNet] setSigType CLOCK
+  incr added
+  estimate_parasitics -placement
+}
+
+# adc capture balance
+# The capture flops hang on one driver and three leaves, and arrive well ahead of the
+# rest of adc_clk, while their port budgets count from the domain's mean arrival. Delay
+# cells go ahead of the capture driver until the capture flops meet the mean of the
+# rest of the domain at the slow corner.
+proc clock_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} { return $sinks }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm X] getNet]]
+    } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $sinks
+}
+proc mean_arrival {pins} {
+  set arrivals [lmap pin $pins { clock_arrival $pin }]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+set capture_driver [$block findInst adc_capture_driver]
+set capture_pins [clock_sinks [[$capture_driver findITerm X] getNet]]
+set rest_pins [clock_sinks [[[$block findInst adc_clk_root] findITerm X] getNet]]
+set driver_box [$capture_driver getBBox]
+set driver_x [expr {double([$driver_box xMin]) / $dbu}]
+set driver_y [expr {double([$driver_box yMin]) / $dbu}]
+set added 0
+while {1} {
+  sta::worst_slack_cmd max
+  set capture_mean [mean_arrival $capture_pins]
+  set rest_mean [mean_arrival $rest_pins]
+  set short [expr {$rest_mean - $capture_mean}]
+  puts [format "adc capture balance: %d capture flops %.3f ns, %d others %.3f ns, %d delay cells" \
+    [llength $capture_pins] $capture_mean [llength $rest_pins] $rest_mean $added]
+  if {$short < $balance_step / 2 || $added >= $balance_limit} break
+  set cell [expr {$short > $balance_coarse_step ? $balance_coarse_cell : $balance_cell}]
+  set driver_input [$capture_driver findITerm A]
+  set upstream [$driver_input getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] adcbalance_$added]
+  $delay setLocation [expr {round(($driver_x - 2.0 * $added) * $dbu)}] [expr {round($driver_y * $dbu)}]
+  $delay setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block adcbalance_${added}_out]
+  $delayed setSigType CLOCK
+  $driver_input disconnect
+  [$delay findITerm A] connect $upstream
+  [$delay findITerm X] connect $delayed
+  $driver_input connect $delayed
   incr added
   estimate_parasitics -placement
 }

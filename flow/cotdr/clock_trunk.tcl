@@ -86,15 +86,17 @@ foreach iterm $loads {
   set offset [expr {$pin_y < $band_middle ? $partition_buffer_offset : -$partition_buffer_offset}]
   set branch [add_clock_buffer clkpart_[$inst getName] $trunk_buffer $pin_x [expr {$pin_y + $offset}] $centre_net]
   $iterm connect $branch
-  lappend trunk_nets $branch
 }
 set top_root [add_clock_buffer clktop_root $trunk_buffer $centre_x [expr {$band_middle - 10.0}] $centre_net]
 foreach iterm $top_sinks { $iterm connect $top_root }
 
 # trunk wiring
-# Double width and spacing keep the long trunk's delay and coupling down.
+# Double spacing keeps crosstalk off the long trunk, up to the centre buffer's loads.
+# Wires of double width were dropped: on run top-1 the detailed router, run again on the
+# routed database, left five of them in pieces. The branches to the partition pins keep
+# the default rule, since a wide wire at a pin on the partition's edge overlapped its
+# obstruction.
 create_ndr -name clock_trunk \
-  -width {Metal2 0.4 Metal3 0.4 Metal4 0.4 Metal5 0.4} \
   -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42}
 foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 

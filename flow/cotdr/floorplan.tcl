@@ -103,6 +103,46 @@ foreach name $srams {
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 block_halos $halo_x $halo_y
 
+# rows at the partitions' edges and the die's
+# cut_rows leaves whole rows under a partition's halo where an SRAM's halo meets it,
+# and their rails then touch the partition's obstruction. Rows on the die's top and
+# bottom edges put rails and their via stacks on the edge, over the pins there. Both
+# kinds are removed, and a row that is only partly under a halo is cut back.
+set die_top [expr {[[$block getDieArea] yMax]}]
+set halo_boxes [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tone_channel"} continue
+  set box [$inst getBBox]
+  list [expr {[$box xMin] - round($halo_x * $dbu)}] [expr {[$box yMin] - round($halo_y * $dbu)}] \
+    [expr {[$box xMax] + round($halo_x * $dbu)}] [expr {[$box yMax] + round($halo_y * $dbu)}]
+}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  if {[$box yMin] == 0 || [$box yMax] == $die_top} {
+    odb::dbRow_destroy $row
+    continue
+  }
+  foreach halo $halo_boxes {
+    lassign $halo hx0 hy0 hx1 hy1
+    if {[$box yMin] >= $hy1 || [$box yMax] <= $hy0 || $x0 >= $hx1 || $x1 <= $hx0} continue
+    if {$x0 >= $hx0} { set x0 $hx1 }
+    if {$x1 <= $hx1} { set x1 $hx0 }
+  }
+  if {$x0 == [$box xMin] && $x1 == [$box xMax]} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set y [$box yMin]
+  set orient [$row getOrient]
+  set start [expr {[$box xMin] + int(ceil(double($x0 - [$box xMin]) / $site_width)) * $site_width}]
+  set sites [expr {($x1 - $start) / $site_width}]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $start $y $orient HORIZONTAL $sites $site_width
+  }
+}
+
 # plain channel
 # No cell stands between the southern partitions.
 create_blockage -region [list $partition_width 0 [expr {$partition_width + $channel_width}] $partition_height]

@@ -29,7 +29,8 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # partitions
 # Their horizontal Metal5 straps are their supply pins, joined to the TopMetal1 straps
 # that cross them.
-define_pdn_grid -name partitions -macro -cells tone_channel -grid_over_boundary
+define_pdn_grid -name partitions -macro -cells tone_channel -grid_over_boundary \
+  -halo [list $partition_strap_halo $partition_strap_halo $partition_strap_halo $partition_strap_halo]
 add_pdn_connect -grid partitions -layers {Metal5 TopMetal1}
 
 # plan srams

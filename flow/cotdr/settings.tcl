@@ -14,6 +14,9 @@ set strap_width 1.8
 set strap_pitch 50.0
 set top_strap_width 4.0
 set top_strap_pitch 100.0
+# Metal4 and Metal5 straps stop this far from a partition, so that the router can
+# reach the partition pins under a strap from the side
+set partition_strap_halo 5.0
 
 # placement
 set clock_ports {core_clk adc_clk reg_clk}
