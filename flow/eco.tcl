@@ -133,6 +133,15 @@ utl::info FLW 515 "$advanced SRAM clock delay buffers taken out"
 if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -verbose} message]} {
   utl::warn FLW 503 "setup repair stopped: $message"
 }
+
+# At the top the drift tracker's CORDIC stages still miss after sizing, with a fifth of
+# each path in buffers that repair put in on estimated wires. There a second round may
+# buffer again on the extracted ones, up to 2% more cells.
+if {[info exists eco_setup_buffering] && $eco_setup_buffering && [sta::worst_slack_cmd max] < 0} {
+  if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent 2 -verbose} message]} {
+    utl::warn FLW 516 "buffering setup repair stopped: $message"
+  }
+}
 detailed_placement -incremental {*}$detail_place_args
 orient_to_rows
 check_placement -verbose

@@ -114,7 +114,7 @@ the placed standard-cell area.
      - n/a
      - n/a
    * - top-1
-     - this landing
+     - 224bc7e
      - cotdr
      - final (flow report)
      - -0.160 / -1.377
@@ -123,6 +123,16 @@ the placed standard-cell area.
      - 14 (router)
      - n/a
      - 570,493
+   * - backend-4
+     - 1af7d84
+     - tone_channel
+     - sign-off, SIGNOFF PASS
+     - +0.063 / 0 (sign-off)
+     - +0.035 (sign-off)
+     - 0
+     - 0
+     - 31,628
+     - 520,247
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -145,6 +155,8 @@ Records
 * 2026-12-26-top-clock-trial.rst: the top's trunk, balance and repair before
   the outline was frozen.
 * 2026-12-26-top-signoff.rst: the top on the frozen outline, first full pass.
+* 2026-12-26-partition-backend-4.rst: the partition rebuilt with the synthesis
+  and repair changes, signed off.
 
 RTL freeze
 ----------

@@ -50,6 +50,7 @@ set drt_violations_allowed 200
 set eco_hold_margin 0.03
 set eco_setup_margin 0.0
 set eco_global_route 1
+set eco_setup_buffering 1
 
 # SRAM inputs over this slew at the slow corner after hold repair get a buffer
 set eco_sram_input_slew 0.50
