@@ -5,10 +5,9 @@ These notes are the block's hand-off to chip integration for clocking and pin
 timing. They state the clock insertion that the chip top must balance, the
 timing that the block needs at its pins, and the ADC capture margins per lane.
 The function, ports and timing rules are those of the Uxbridge-COTDR
-specification and its interface specification. This is the first version of
-the notes. The top's figures below are estimates from the clock tree stage of
-a trial on the outline used before RTL freeze; the routed top has not been
-measured for these notes yet, and its measured pin timing is not included.
+specification and its interface specification. The figures are measured on the
+routed top of run top-2 with the signed-off partition of run backend-4, flat
+across the hierarchy.
 
 Clocks and insertion
 --------------------
@@ -40,44 +39,34 @@ across the hierarchy.
    * - Figure
      - Slow
      - Fast
-     - Source
-   * - insertion, partition alone, pin to slowest sink
-     - 1.974
-     - 0.855
-     - partition, routed
-   * - skew inside the partition, 3,501 sinks with 4 SRAMs
-     - 0.471
-     - 0.210
-     - partition, routed
    * - insertion, block pin to slowest sink
-     - 3.650
-     - 1.930
-     - top at clock tree, estimate
+     - 3.645
+     - 1.692
    * - insertion, block pin to each partition's slowest sink
-     - 3.555 to 3.621
-     - 1.676 to 1.737
-     - top at clock tree, estimate
-   * - skew over every sink of the block, 16,703 sinks
-     - 0.901
-     - 0.498
-     - top at clock tree, estimate
+     - 3.354 to 3.366
+     - 1.519 to 1.527
+   * - skew inside each partition, 3,509 sinks with 4 SRAMs
+     - 0.512
+     - 0.212
+   * - skew over every sink of the block, 16,760 sinks
+     - 1.038
+     - 0.483
    * - mean arrival at the top's own registers
-     - 3.001
-     - 1.486
-     - top at clock tree, estimate
+     - 2.978
+     - 1.350
 
-The estimate misses the specification's skew limit over the block at the slow
-corner. Its two ends are the first plan SRAM (``u_sweep_plan``), whose clock is
-advanced on purpose, and the readout buffer registers. It is taken from the
-top's tree before timing repair and routing, and the routed top is measured
-again.
+The skew over the block misses the specification's limit of 0.8 ns at the slow
+corner. Its two ends are the second plan SRAM (``u_sweep_plan``), whose clock
+is advanced on purpose, and a register of the drift tracker's CORDIC, whose
+gated trees are the top's latest. The insertion is within the limit of 5.1 ns
+at both corners.
 
-``adc_clk`` reaches the 24 capture flops through one driver and three leaf
-buffers. At the clock tree stage of the top its insertion to the capture flops
-is 0.754 ns at the slow corner and 0.361 ns at the fast one, and the capture
-flops' clock arrivals lie within 0.040 ns and 0.017 ns of each other. The mean
-arrival at the adc_clk registers is 1.439 ns (slow) and 0.675 ns (fast), and
-at the reg_clk registers 1.640 ns and 0.833 ns (estimates).
+``adc_clk`` reaches the 24 capture flops through delay cells, one driver and
+three leaf buffers. Its insertion to the capture flops is 1.440 ns at the slow
+corner and 0.592 ns at the fast one, and the capture flops' clock arrivals lie
+within 0.004 ns and 0.002 ns of each other. The mean arrival at the top's own
+adc_clk registers is 1.213 ns (slow) and 0.516 ns (fast), and at the reg_clk
+registers 1.345 ns and 0.575 ns.
 
 Pin timing
 ----------
@@ -157,15 +146,14 @@ the setup slack, and the earliest is the minimum input delay less the hold
 slack. For an output they bound the time at which the block changes it. The
 latest is the period less the output delay and the setup slack, and the
 earliest is the hold slack less the minimum output delay. The slacks include
-the clock uncertainty of the specification. scripts/adc_capture.tcl writes this
-table for both modes, with the clock arrivals at the reference registers, into
-build/flat_timing/integration_tables.rst. It has not been run on a routed top
-at this version.
+the clock uncertainty of the specification. The tables at the end of these
+notes give it for both modes, with the clock arrivals at the reference
+registers.
 
 In the flat analysis the reference register is the one nearest the mean over
-every register of the clock, partitions and SRAMs included. At the clock tree stage that
-mean lay 0.18 ns later than the mean over the top's own registers, which is the
-one that sign-off uses at the top level.
+every register of the clock, partitions and SRAMs included. For core_clk that
+mean lies within 0.01 ns of the mean over the top's own registers, which is
+the one that sign-off uses at the top level.
 
 ADC capture
 -----------
@@ -179,31 +167,31 @@ D pin minus the clock arrival at its clock pin, each the mean of its early and
 late arrival. Lane skew is the spread of the lane offsets over the 24 lanes at
 one corner.
 
-.. list-table:: ADC capture summary, top at clock tree, estimate (ns)
+.. list-table:: ADC capture summary (ns)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - worst setup slack over the lanes
-     - 4.488
-     - 4.637
+     - 4.809
+     - 4.748
    * - worst hold slack over the lanes
-     - 0.705
-     - 0.806
+     - 0.432
+     - 0.741
    * - clock arrival at the capture flops
-     - 0.672 to 0.712
-     - 0.321 to 0.338
+     - 1.355 to 1.358
+     - 0.556 to 0.558
    * - lane skew
-     - 0.128
-     - 0.070
+     - 0.059
+     - 0.018
 
-With these margins the block accepts lane data that changes between 0.30 ns
-and 9.49 ns after an ``adc_clk`` rise at the pins, which contains the ADC's
-1.0 to 5.0 ns with 0.7 ns to spare before and 4.5 ns after. The per-lane table
-(setup and hold slack, clock arrival and lane offset at both corners) is
-written by scripts/adc_capture.tcl into build/flat_timing/integration_tables.rst
-and belongs here once it has been run on the routed top.
+With these margins the block accepts lane data that changes between 0.57 ns
+and 9.75 ns after an ``adc_clk`` rise at the pins, which contains the ADC's
+1.0 to 5.0 ns with 0.43 ns to spare before and 4.75 ns after. The capture
+flops are clocked about 0.8 ns later than the leaves alone would give, so that
+they lie within 0.5 ns of the domain's mean arrival, as the port rules of the
+specification require. The per-lane table is among the tables at the end.
 
 Source of the figures
 ---------------------
@@ -217,18 +205,18 @@ its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
 .. list-table::
    :header-rows: 1
 
-   * - Source
-     - Commit
+   * - Level
+     - Run
      - Database
      - Parasitics
-   * - partition, routed
-     - 6b5c734
+   * - partition
+     - backend-4
      - ``tone_channel`` at 7_final (``make tone_channel_final``)
      - extracted
-   * - top at clock tree, estimate
-     - 6b5c734 with uncommitted floorplan changes
-     - ``cotdr`` at 5_1_cts, with the routed partition at 7_final
-     - the top's nets estimated from placement, the partitions' extracted
+   * - top
+     - top-2
+     - ``cotdr`` at 7_final (``make cotdr_final``)
+     - extracted
 
 The scripts are scripts/flat_timing.tcl (setup and hold across the hierarchy),
 scripts/clock_tree.tcl (insertion and skew) and scripts/adc_capture.tcl (lane
@@ -247,4 +235,11 @@ TopVia2 where these lines cross its straps of the same net, about 450
 crossings a net. A line pair at this pitch covers about 13% of TopMetal2, and
 the chip grid must be at least this dense. Each partition is fed where the
 top's TopMetal1 straps cross its Metal5 straps. The drop limits are 1.0% of
-1.2 V for the top and 2.0% for each partition (scripts/ir_drop.tcl).
+1.2 V for the top and 2.0% for each partition (scripts/ir_drop.tcl). On the
+workload of sign-off the top's own drop is 0.246% on VDD and 0.252% on VSS at
+121 mW (run top-2), and a partition's 0.337% and 0.158% (run backend-4).
+
+Tables
+------
+
+.. include:: integration_tables.rst

@@ -493,15 +493,19 @@ band to the centre, about 2,600 um. From the centre a balanced split feeds the
 four partition clock pins and the top's own core sinks. The top's tree is
 balanced against the partitions' internal latency from their timing views.
 
-The trunk is built of sg13g2_buf_16 every 300 um, routed at 0.4 um width and
-0.42 um spacing. At the centre one more buffer drives each partition pin from
-25 um inside the band, and one roots the top's own tree, which the tree builder
-grows below it. Each partition's slow view gives the mean clock latency of its
+The trunk is built of sg13g2_buf_16 every 300 um and routed at default width
+with 0.42 um spacing, up to the centre buffer's input. At the centre one more
+buffer drives each partition pin from 25 um inside the band over a wire of the
+default rule, and one roots the top's own tree, which the tree builder grows
+below it. Each partition's slow view gives the mean clock latency of its
 registers. Delay cells and buffers go ahead of the top's root until the mean
 arrival at the top's registers is within 0.05 ns of the partitions' (pin
 arrival plus that latency). Each SRAM's clock leaves out the last balancing
 buffers of its branch, four in a partition and one at the top, because SRAM
-read paths bind.
+read paths bind. The repair on the routed database takes out up to three more
+where an SRAM's read paths are still short of 0.05 ns. A leaf of the top's
+tree whose clock-pin slew is over 0.15 ns at the slow corner gets a buffer at
+its sinks.
 
 .. list-table:: Core clock insertion budget, slow corner
    :header-rows: 1
@@ -521,6 +525,9 @@ Skew is at most 0.6 ns inside a partition and 0.8 ns over every core_clk sink
 of the block, flops and SRAMs. ``adc_clk`` feeds a local tree at the west end.
 The Liberty fanout limit of 8 holds on clock nets, so the 24 capture flops hang
 on one driver and three leaf buffers of 8 flops each, grouped by pin order.
+Delay cells and buffers go ahead of that driver until the capture flops meet
+the mean arrival of the rest of ``adc_clk`` at the slow corner, because the
+port registers must lie within 0.5 ns of the domain's mean.
 Each lane's data path is matched to its leaf, which puts the capture edge 5.0
 ns into the valid window from 5.0 to 11.0 ns, about 4.1 ns from setup at the
 slow corner and 0.8 ns from hold at the fast one. About 0.1 ns of the 0.4 ns

@@ -130,18 +130,62 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 515 "$advanced SRAM clock delay buffers taken out"
-if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -verbose} message]} {
-  utl::warn FLW 503 "setup repair stopped: $message"
+# At the top the setup repair stops with RSZ-0074 on a net whose global route misses
+# one of its pins, also on a global route made afresh. Such a net is left alone and the
+# repair runs again, up to eco_setup_attempts times. A second attempt that removed
+# buffers crashed in the resizer (top-2), so later attempts keep every buffer.
+proc repair_setup {args} {
+  global eco_setup_attempts
+  set keep_buffers {}
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -variable output [list repair_timing -setup {*}$args {*}$keep_buffers -verbose]} message]} return
+    set keep_buffers -skip_buffer_removal
+    utl::warn FLW 503 "setup repair stopped: $message"
+    if {$attempt >= $eco_setup_attempts ||
+        ![regexp {RSZ-0074[^\n]* and net '([^']+)'} $output -> stuck]} return
+    set stuck_net [get_nets -quiet $stuck]
+    if {[llength $stuck_net] != 1} return
+    set_dont_touch $stuck_net
+  }
 }
+repair_setup -setup_margin $eco_setup_margin -skip_buffering
 
 # At the top the drift tracker's CORDIC stages still miss after sizing, with a fifth of
 # each path in buffers that repair put in on estimated wires. There a second round may
 # buffer again on the extracted ones, up to 2% more cells.
-if {[info exists eco_setup_buffering] && $eco_setup_buffering && [sta::worst_slack_cmd max] < 0} {
-  if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent 2 -verbose} message]} {
-    utl::warn FLW 516 "buffering setup repair stopped: $message"
+if {[info exists eco_setup_buffering] && $eco_setup_buffering &&
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
+  repair_setup -setup_margin $eco_setup_margin -max_buffer_percent 2
+}
+# SRAM outputs
+# The SRAMs' outputs may drive 64 fF. On run top-2 a plan SRAM output reached 65.3 fF
+# in sign-off, so at the top every SRAM output whose load at the slow corner is over
+# eco_sram_output_cap gets a buffer at its pin.
+set output_buffers 0
+foreach inst [$block getInsts] {
+  if {![info exists eco_sram_output_cap]} break
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    sta::redirect_string_begin
+    report_net -corner func_slow -digits 4 [get_full_name [get_nets [$net getName]]]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: \S+-(\S+)} $text -> load]} {
+      utl::error FLW 517 "no load capacitance for net [$net getName]"
+    }
+    if {$load <= $eco_sram_output_cap} continue
+    lassign [$iterm getAvgXY] found x y
+    incr output_buffers
+    insert_buffer -buffer_cell $eco_slew_buffer -net [get_nets [$net getName]] \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+                      [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+      -buffer_name eco_load_$output_buffers -net_name eco_load_net_$output_buffers
   }
 }
+utl::info FLW 518 "$output_buffers SRAM outputs buffered for load"
+
 detailed_placement -incremental {*}$detail_place_args
 orient_to_rows
 check_placement -verbose

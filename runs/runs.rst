@@ -133,12 +133,24 @@ the placed standard-cell area.
      - 0
      - 31,628
      - 520,247
+   * - top-2
+     - TOPCOMMIT
+     - cotdr
+     - sign-off
+     - -0.065 / -0.232 (sign-off)
+     - +0.057 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - 577,550
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
 8 taps and the arithmetic mapping of the record below. From backend-2 on, rows
 that reached sign-off give its figures (max and min RC, 5% derate), and cells
 and area include tie cells. backend-3 is the partition on the frozen outline.
+backend-4 and top-2 were built after the synthesis change that keeps the RTL's
+register names.
 The top's trials ran on the outline of place-2.
 
 Records
@@ -157,6 +169,8 @@ Records
 * 2026-12-26-top-signoff.rst: the top on the frozen outline, first full pass.
 * 2026-12-26-partition-backend-4.rst: the partition rebuilt with the synthesis
   and repair changes, signed off.
+* 2026-12-26-top-2.rst: the top rebuilt on the signed-off partition, with the
+  faults of top-1 mended.
 
 RTL freeze
 ----------

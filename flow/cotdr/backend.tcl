@@ -49,12 +49,14 @@ set drt_violations_allowed 200
 # timing repair on the routed wires
 set eco_hold_margin 0.03
 set eco_setup_margin 0.0
+set eco_setup_attempts 10
 set eco_global_route 1
 set eco_setup_buffering 1
 
 # SRAM inputs over this slew at the slow corner after hold repair get a buffer
 set eco_sram_input_slew 0.50
 set eco_slew_buffer sg13g2_buf_2
+set eco_sram_output_cap 0.060
 # SRAM read paths short of this setup slack get their clock up to so many delay buffers earlier
 set eco_sram_read_margin 0.05
 set eco_sram_clock_advance 3

@@ -43,6 +43,7 @@ set drt_violations_allowed 0
 # timing repair on the routed wires
 set eco_hold_margin 0.03
 set eco_setup_margin 0.0
+set eco_setup_attempts 10
 set eco_global_route 0
 
 # SRAM inputs over this slew at the slow corner after hold repair get a buffer
