@@ -183,7 +183,7 @@ one corner.
      - 1.355 to 1.358
      - 0.556 to 0.558
    * - lane skew
-     - 0.059
+     - 0.060
      - 0.018
 
 With these margins the block accepts lane data that changes between 0.57 ns

@@ -211,7 +211,13 @@ global_route -end_incremental -congestion_report_file $build/6_3_eco_congestion.
 global_connect
 
 detailed_route -output_drc $build/6_3_eco_drc.rpt {*}$drt_args
-if {[check_antennas -report_file $build/6_3_eco_antennas.rpt]} {
+
+# antennas
+# On run top-2 the reroute after the one round of antenna repair left a net over the
+# ratio, so the rounds go on as after detailed routing.
+for {set round 0} {1} {incr round} {
+  set violations [check_antennas -report_file $build/6_3_eco_antennas.rpt]
+  if {!$violations || $round == $drt_antenna_rounds} break
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
   global_connect
   detailed_route -output_drc $build/6_3_eco_drc.rpt {*}$drt_args

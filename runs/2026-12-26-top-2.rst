@@ -147,7 +147,7 @@ left it to sign-off)::
      - 0 markers
    * - antenna
      - passes
-     - one net over the ratio
+     - one net over the ratio, then clean after a second repair round
    * - rtl
      - 282 registers, 16 SRAM inputs differ
      - passes
@@ -163,6 +163,12 @@ left it to sign-off)::
    * - setup WNS, func slow
      - -0.127 ns, 12 endpoints
      - -0.065 ns, 7 endpoints
+
+The repair stage now repeats its antenna round, as detailed routing does: the
+second round left no violation, and the stage was run again from the same
+routed database. Its repair came out the same, and the second sign-off run
+(``--record``) gave the same slack to the picosecond, with ``antenna``
+passing. The figures below are from that layout.
 
 The project's scripts on the final netlists and parasitics of both levels:
 

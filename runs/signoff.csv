@@ -2,7 +2,7 @@ name,figure,value
 cotdr,bench_drift_loop_cycles,19
 cotdr,bench_pair_rate_msps,100.002
 cotdr,bench_pairs_lost,0
-cotdr,cell_area_um2,577554
+cotdr,cell_area_um2,577560
 cotdr,core_area_um2,7.52967e+06
 cotdr,die_area_um2,7.52967e+06
 cotdr,excepted_endpoints,2600
@@ -14,7 +14,7 @@ cotdr,power_mw,121.041
 cotdr,setup_slack_ns,-0.064785
 cotdr,synth_cells,24814
 cotdr,timed_endpoints,18165
-cotdr,wire_length_um,2.17598e+06
+cotdr,wire_length_um,2.17599e+06
 tone_channel,cell_area_um2,520247
 tone_channel,core_area_um2,1.5075e+06
 tone_channel,die_area_um2,1.52867e+06
