@@ -134,7 +134,7 @@ the placed standard-cell area.
      - 31,628
      - 520,247
    * - top-2
-     - 3df607d
+     - a7ad95c
      - cotdr
      - sign-off
      - -0.065 / -0.232 (sign-off)
