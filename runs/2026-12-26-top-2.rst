@@ -57,8 +57,8 @@ A trial on the backend-3 views with tree repeaters every 150 um instead of 300
 (to cure the slew) gave 1,110 tree buffers against 890, and the global route
 no longer converged: 367 overflows after ten extra iterations, at the mouth of
 the spine between the band and the north partitions (x 1,500 to 1,800 um, y
-1,200 to 1,390 um), where the placer had put logic of both sides. It was
-stopped, and the leaf buffers above took its place.
+1,200 to 1,390 um), through which every net between the band and the spine
+passes. It was stopped, and the leaf buffers above took its place.
 
 Placement to routing
 --------------------
