@@ -168,7 +168,9 @@ The repair stage now repeats its antenna round, as detailed routing does: the
 second round left no violation, and the stage was run again from the same
 routed database. Its repair came out the same, and the second sign-off run
 (``--record``) gave the same slack to the picosecond, with ``antenna``
-passing. The figures below are from that layout.
+passing. A last whole run, after the antenna row had left signoff/pending,
+ends ``SIGNOFF OPEN cotdr (not signed off): 30 passed; open: slack``. The
+figures below are from that layout.
 
 The project's scripts on the final netlists and parasitics of both levels:
 
