@@ -1,9 +1,31 @@
 PYTHON ?= python3
 YOSYS ?= yosys
-OPENROAD ?= openroad -no_init -no_splash -threads 4 -exit
+# Results repeat exactly at a given thread count, so it is set here for every stage.
+THREADS ?= 4
+export THREADS
+OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 
 LEVELS := tone_channel cotdr
 PERIOD_PS := 7352
+
+# input stamps
+# A stage depends on a stamp under build/inputs that holds the hashes of its committed
+# inputs instead of on the files themselves. The stamp is rewritten while make reads
+# this file, and only when a hash or the list changes, so new dates from a checkout or a
+# touch rerun nothing, and make -n and make -q give the same answer as make.
+stamp = $(shell sh scripts/stamp_inputs.sh build/inputs/$(1).sha256 $(2))$(if $(filter 0,$(.SHELLSTATUS)),,$(error cannot stamp the inputs of $(1)))
+
+# kit files that the flow and the checks read
+# They are hashed too, because the installed kit carries the date 1970 on all its files,
+# so a new revision would look no newer than any result. A change to any of them reruns
+# everything from synthesis.
+kit := $(PDK_ROOT)/ihp-sg13g2
+kit_files := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(kit)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib) \
+  $(addprefix $(kit)/libs.ref/sg13g2_stdcell/,lef/sg13g2_tech.lef lef/sg13g2_stdcell.lef gds/sg13g2_stdcell.gds verilog/sg13g2_stdcell.v verilog/sg13g2_udp.v) \
+  $(wildcard $(foreach view,lib lef gds verilog,$(kit)/libs.ref/sg13g2_sram/$(view)/RM_IHPSG13_1P_256x*_c2_bm_bist*)) \
+  $(kit)/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(addprefix $(kit)/libs.tech/klayout/tech/,sg13g2.lyt sg13g2.map drc/rule_decks/layers_def.drc drc/rule_decks/sg13g2_tech_default.json) \
+  $(kit)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 .PHONY: place
 place: tone_channel_place cotdr_place
@@ -22,26 +44,26 @@ cotdr_blackboxes := tone_channel
 common_scripts = flow/common.tcl flow/rc.tcl flow/$(1)/settings.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 
 define stages
-build/$(1)/1_synth.v: $(call rtl_files,$(1)) flow/synth.tcl flow/synth.abc
+build/$(1)/1_synth.v: $(call stamp,$(1)/1_synth,$(call rtl_files,$(1)) flow/synth.tcl flow/synth.abc $(kit_files))
 	mkdir -p build/$(1)/logs
 	TOP=$(1) OUT=build/$(1) PERIOD_PS=$(PERIOD_PS) BLACKBOXES="$($(1)_blackboxes)" \
 	  VERILOG_FILES="$(call rtl_files,$(1))" \
 	  $(YOSYS) -q -c flow/synth.tcl -l build/$(1)/logs/1_synth.log
 	tail -n 60 build/$(1)/synth_stat.txt
 
-build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(call common_scripts,$(1))
+build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v $(call stamp,$(1)/2_floorplan,flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(call common_scripts,$(1)))
 	LEVEL=$(1) $(OPENROAD) flow/$(1)/floorplan.tcl > build/$(1)/logs/2_floorplan.log 2>&1 || (tail -n 20 build/$(1)/logs/2_floorplan.log; exit 1)
 	cat build/$(1)/floorplan.rpt
 
-build/$(1)/3_pdn.odb: build/$(1)/2_floorplan.odb flow/$(1)/pdn.tcl $(call common_scripts,$(1))
+build/$(1)/3_pdn.odb: build/$(1)/2_floorplan.odb $(call stamp,$(1)/3_pdn,flow/$(1)/pdn.tcl $(call common_scripts,$(1)))
 	LEVEL=$(1) $(OPENROAD) flow/$(1)/pdn.tcl > build/$(1)/logs/3_pdn.log 2>&1 || (tail -n 20 build/$(1)/logs/3_pdn.log; exit 1)
 
-build/$(1)/4_place.odb: build/$(1)/3_pdn.odb flow/place.tcl flow/scan_chains.tcl flow/$(1)/pins.tcl $(call common_scripts,$(1))
+build/$(1)/4_place.odb: build/$(1)/3_pdn.odb $(call stamp,$(1)/4_place,flow/place.tcl flow/scan_chains.tcl flow/$(1)/pins.tcl $(call common_scripts,$(1)))
 	LEVEL=$(1) $(OPENROAD) flow/place.tcl > build/$(1)/logs/4_place.log 2>&1 || (tail -n 20 build/$(1)/logs/4_place.log; exit 1)
 	cat build/$(1)/4_place.rpt
 
 # constraints, placement, macros and supplies, in each mode
-build/$(1)/4_place.checked: build/$(1)/4_place.odb flow/check.tcl
+build/$(1)/4_place.checked: build/$(1)/4_place.odb $(call stamp,$(1)/4_place_check,flow/check.tcl)
 	for mode in func shift; do \
 	  LEVEL=$(1) MODE=$$$$mode CHECKPOINT=build/$(1)/4_place.odb $(OPENROAD) flow/check.tcl \
 	    > build/$(1)/logs/4_check_$$$$mode.log 2>&1 || { tail -n 30 build/$(1)/logs/4_check_$$$$mode.log; exit 1; }; \
@@ -63,29 +85,29 @@ backend_scripts = flow/common.tcl flow/rc.tcl flow/timing.tcl flow/$(1)/settings
 run_stage = $(2) LEVEL=$(1) $(OPENROAD) $(3) > build/$(1)/logs/$(4).log 2>&1 || { tail -n 30 build/$(1)/logs/$(4).log; exit 1; }
 
 define backend
-build/$(1)/5_1_cts.odb: build/$(1)/4_place.checked flow/cts.tcl $(wildcard flow/$(1)/clock_trunk.tcl) $(call backend_scripts,$(1))
+build/$(1)/5_1_cts.odb: build/$(1)/4_place.checked $(call stamp,$(1)/5_1_cts,flow/cts.tcl $(wildcard flow/$(1)/clock_trunk.tcl) $(call backend_scripts,$(1)))
 	$(call run_stage,$(1),,flow/cts.tcl,5_1_cts)
 
-build/$(1)/5_2_cts.odb: build/$(1)/5_1_cts.odb flow/cts_repair.tcl $(wildcard flow/$(1)/clock_balance.tcl)
+build/$(1)/5_2_cts.odb: build/$(1)/5_1_cts.odb $(call stamp,$(1)/5_2_cts,flow/cts_repair.tcl $(wildcard flow/$(1)/clock_balance.tcl))
 	$(call run_stage,$(1),MODE=func,flow/cts_repair.tcl,5_2_cts_func)
 
 build/$(1)/5_cts.odb: build/$(1)/5_2_cts.odb
 	$(call run_stage,$(1),MODE=shift,flow/cts_repair.tcl,5_2_cts_shift)
 
-build/$(1)/6_1_grt.odb: build/$(1)/5_cts.odb flow/grt.tcl
+build/$(1)/6_1_grt.odb: build/$(1)/5_cts.odb $(call stamp,$(1)/6_1_grt,flow/grt.tcl)
 	$(call run_stage,$(1),,flow/grt.tcl,6_1_grt)
 	for mode in func shift; do \
 	  $(call run_stage,$(1),MODE=$$$$mode STAGE=6_1_grt,flow/report.tcl,6_1_grt_report_$$$$mode); \
 	done
 
-build/$(1)/6_2_route.odb: build/$(1)/6_1_grt.odb flow/drt.tcl
+build/$(1)/6_2_route.odb: build/$(1)/6_1_grt.odb $(call stamp,$(1)/6_2_route,flow/drt.tcl)
 	$(call run_stage,$(1),,flow/drt.tcl,6_2_route)
 
-build/$(1)/6_3_eco.odb: build/$(1)/6_2_route.odb flow/eco.tcl flow/extract.tcl
+build/$(1)/6_3_eco.odb: build/$(1)/6_2_route.odb $(call stamp,$(1)/6_3_eco,flow/eco.tcl flow/extract.tcl)
 	$(call run_stage,$(1),CHECKPOINT=build/$(1)/6_2_route.odb SPEF=build/$(1)/6_2_route.spef,flow/extract.tcl,6_3_extract)
 	$(call run_stage,$(1),,flow/eco.tcl,6_3_eco)
 
-build/$(1)/7_final.odb build/$(1)/7_final.gds &: build/$(1)/6_3_eco.odb flow/final.tcl flow/gds.py
+build/$(1)/7_final.odb build/$(1)/7_final.gds &: build/$(1)/6_3_eco.odb $(call stamp,$(1)/7_final,flow/final.tcl flow/gds.py)
 	$(call run_stage,$(1),,flow/final.tcl,7_final)
 	for mode in func shift; do \
 	  $(call run_stage,$(1),MODE=$$$$mode STAGE=7_final,flow/report.tcl,7_final_report_$$$$mode); \
@@ -105,7 +127,8 @@ $(foreach level,$(LEVELS),$(eval $(call backend,$(level))))
 # TONE_VIEWS_FROM=build/tone_channel/4_place.odb gives early views of the placed one.
 TONE_VIEWS_FROM ?= build/tone_channel/7_final.odb
 tone_channel_views := build/tone_channel/tone_channel.lef $(foreach corner,slow typ fast,build/tone_channel/tone_channel_$(corner).lib build/tone_channel/tone_channel_latency_$(corner).txt)
-$(tone_channel_views) &: $(TONE_VIEWS_FROM) $(if $(filter build/tone_channel/7_final.odb,$(TONE_VIEWS_FROM)),build/tone_channel/7_final.gds) $(if $(filter build/tone_channel/4_place.odb,$(TONE_VIEWS_FROM)),build/tone_channel/4_place.checked) flow/views.tcl constraints/tone_channel_func.sdc
+$(tone_channel_views) &: $(TONE_VIEWS_FROM) $(if $(filter build/tone_channel/7_final.odb,$(TONE_VIEWS_FROM)),build/tone_channel/7_final.gds) $(if $(filter build/tone_channel/4_place.odb,$(TONE_VIEWS_FROM)),build/tone_channel/4_place.checked) \
+  $(call stamp,tone_channel/views,flow/views.tcl constraints/tone_channel_func.sdc)
 	for corner in slow typ fast; do \
 	  LEVEL=tone_channel CORNER=$$corner CHECKPOINT=$(TONE_VIEWS_FROM) $(OPENROAD) flow/views.tcl \
 	    > build/tone_channel/logs/views_$$corner.log 2>&1 || { tail -n 20 build/tone_channel/logs/views_$$corner.log; exit 1; }; \
@@ -122,23 +145,23 @@ TONE_POWER ?= build/signoff/tone_channel/power/instances.tsv
 TOP_POWER ?= build/signoff/cotdr/power/instances.tsv
 check_log = > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
-build/phys/%.outline: build/%/7_final.odb scripts/check_outline.tcl
+build/phys/%.outline: build/%/7_final.odb $(call stamp,phys/outline,scripts/check_outline.tcl)
 	mkdir -p build/phys
 	LEVEL=$* CHECKPOINT=$< $(OPENROAD) scripts/check_outline.tcl $(call check_log,$@.log)
 	touch $@
 
-build/phys/%.tm2: build/%/7_final.gds scripts/check_tm2.py
+build/phys/%.tm2: build/%/7_final.gds $(call stamp,phys/tm2,scripts/check_tm2.py)
 	mkdir -p build/phys
 	$(PHYS_PYTHON) scripts/check_tm2.py $< $(call check_log,$@.log)
 	touch $@
 
-build/phys/tone_channel.ir: build/tone_channel/7_final.odb build/cotdr/3_pdn.odb $(TONE_POWER) scripts/ir_drop.tcl
+build/phys/tone_channel.ir: build/tone_channel/7_final.odb build/cotdr/3_pdn.odb $(TONE_POWER) $(call stamp,phys/ir,scripts/ir_drop.tcl)
 	mkdir -p build/phys
 	LEVEL=tone_channel CHECKPOINT=$< TOP_CHECKPOINT=build/cotdr/3_pdn.odb POWER=$(TONE_POWER) OUT=build/phys/tone_channel_ir \
 	  $(OPENROAD) scripts/ir_drop.tcl $(call check_log,$@.log)
 	touch $@
 
-build/phys/cotdr.ir: build/cotdr/7_final.odb $(TOP_POWER) $(TONE_POWER) scripts/ir_drop.tcl
+build/phys/cotdr.ir: build/cotdr/7_final.odb $(TOP_POWER) $(TONE_POWER) $(call stamp,phys/ir,scripts/ir_drop.tcl)
 	mkdir -p build/phys
 	LEVEL=cotdr CHECKPOINT=$< POWER=$(TOP_POWER) PARTITION_POWER=$(TONE_POWER) OUT=build/phys/cotdr_ir \
 	  $(OPENROAD) scripts/ir_drop.tcl $(call check_log,$@.log)
@@ -168,8 +191,8 @@ phys-faults: build/tone_channel/7_final.odb build/tone_channel/7_final.gds build
 	grep -q "over the 2.0 % limit" build/phys/faults/ir.log
 
 # four-state simulation of both levels after reset, and its planted fault
-build/four_state/passed: $(call rtl_files,cotdr) tb/four_state_tb.sv scripts/four_state.py designs/tone_channel.json \
-  design.json tests/faults/four_state_unreset.sh tests/faults/four_state_unreset_index.patch
+build/four_state/passed: $(call stamp,four_state,$(call rtl_files,cotdr) tb/four_state_tb.sv scripts/four_state.py designs/tone_channel.json \
+  design.json tests/faults/four_state_unreset.sh tests/faults/four_state_unreset_index.patch $(kit_files))
 	$(PYTHON) scripts/four_state.py tone_channel cotdr --out build/four_state
 	bash tests/faults/four_state_unreset.sh
 	touch $@
@@ -180,12 +203,12 @@ four_state: build/four_state/passed
 # scan shift simulation through every chain of the final netlists, and its planted faults
 .PHONY: scan_shift scan_shift_faults
 scan_shift: build/scan_shift/tone_channel.log build/scan_shift/cotdr.log
-build/scan_shift/tone_channel.log: build/tone_channel/7_final.gds scripts/scan_shift.py
+build/scan_shift/tone_channel.log: build/tone_channel/7_final.gds $(call stamp,scan_shift,scripts/scan_shift.py)
 	mkdir -p build/scan_shift
 	$(PYTHON) scripts/scan_shift.py build/tone_channel/7_final.v --chains tone_channel=build/tone_channel/scan_chains.rpt \
 	  --work build/scan_shift/tone_channel > $@.part || { cat $@.part; exit 1; }
 	mv $@.part $@; cat $@
-build/scan_shift/cotdr.log: build/cotdr/7_final.gds build/tone_channel/7_final.gds scripts/scan_shift.py
+build/scan_shift/cotdr.log: build/cotdr/7_final.gds build/tone_channel/7_final.gds $(call stamp,scan_shift,scripts/scan_shift.py)
 	mkdir -p build/scan_shift
 	$(PYTHON) scripts/scan_shift.py build/cotdr/7_final.v build/tone_channel/7_final.v \
 	  --chains cotdr=build/cotdr/scan_chains.rpt --chains tone_channel=build/tone_channel/scan_chains.rpt \
@@ -225,10 +248,10 @@ ci:
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: pictures
 pictures: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
-doc/images/%_routed.png: build/%/7_final.gds scripts/gds_png.py
+doc/images/%_routed.png: build/%/7_final.gds $(call stamp,pictures/routed,scripts/gds_png.py $(kit)/libs.tech/klayout/tech/sg13g2.lyp)
 	mkdir -p doc/images
 	$(LAYOUT_PYTHON) scripts/gds_png.py $< $@
-doc/images/%_placed.png: build/%/4_place.checked scripts/layout_png.py
+doc/images/%_placed.png: build/%/4_place.checked $(call stamp,pictures/placed,scripts/layout_png.py)
 	mkdir -p doc/images
 	$(LAYOUT_PYTHON) scripts/layout_png.py build/$*/4_place.odb $@
 
@@ -237,3 +260,6 @@ doc/images/%_placed.png: build/%/4_place.checked scripts/layout_png.py
 signoff-early: build/tone_channel/4_place.odb build/cotdr/1_synth.v
 	signoff run signoff/tone_channel.toml --early build/tone_channel/4_place.odb --out build/signoff-early-tone
 	signoff run signoff/cotdr.toml --early build/cotdr/1_synth.v --out build/signoff-early-top
+
+# hand-off views and the table of size by unit
+include mk/size.mk

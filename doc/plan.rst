@@ -193,6 +193,73 @@ the delay lines and the tap selection grow with it.
 One FIR output covers 64 input samples, 640 ns at 100 MS/s, or 64 m of fibre
 counted both ways. 1,024 bins cover 65.5 km.
 
+FIR output limit
+^^^^^^^^^^^^^^^^
+
+``comp_fir`` clamps an output to the 20-bit range when ``sum >>> 11`` leaves
+it, that is when the sum reaches 2^30 or falls below -2^30. While software
+keeps the rule on ``ACQ_BIN`` (Shot and trace timing), no bin is computed from
+a clamped output, whatever the samples, frequency words and timing registers.
+
+A mixer output is at most 8,192 x 2,047 / 2^8 = 65,504 in magnitude. A CIC
+output whose three latest decimation groups are 16 pairs long is the mixer
+output convolved with the CIC's impulse response, which is never negative and
+sums to 4,096. Its register then stays within 268,304,384, below 2^29, so it
+does not wrap, and the CIC output is at most 262,016 in magnitude. At 8 taps
+(-97, 142, 404, 575, 575, 404, 142, -97) the taps' magnitudes sum to 2,436. CIC
+outputs at full scale with the taps' signs would give a sum of 2,436 x 262,016
+= 638,270,976. Adjacent CIC outputs share samples, so the true bound is lower.
+The CIC response and the taps make one response of 158 samples, whose
+magnitudes sum to 9,344,608, and the sum is at most 9,344,608 x 65,504 / 2^10
+plus 2,436 for the rounding of the CIC outputs, 597,765,329 (0.557 x 2^30).
+The largest FIR output is then 291,877 against the limit of 524,287.
+
+The first decimation group of a shot starts after the last group of the
+samples before it. It is 16 to 31 pairs long when shots follow each other, and
+longer after restarts less than 16 pairs apart. Over a stretched group the
+combs no longer cancel the integrators' history, and the CIC output can take
+any 20-bit value. CIC output j of a shot comes from three 16-pair groups from
+j = 3 on. FIR output m takes CIC outputs 4m - 4 to 4m + 3, so every FIR output
+from m = 2 on meets only such CIC outputs. The rule gives 64 x ``ACQ_BIN`` >=
+32 + 16 x 8 + 48 = 208 at the least, so ``ACQ_BIN`` is at least 4 and no bin
+takes FIR output 0 or 1.
+
+.. list-table:: Bound on the FIR sum, 8 taps
+   :header-rows: 1
+
+   * - FIR output of a shot
+     - CIC outputs that can be stretched
+     - Largest magnitude of the sum
+   * - 2 and later
+     - none
+     - 597,765,329 (0.557 x 2^30)
+   * - 1
+     - 0 to 2, on taps -97, 142 and 404
+     - 643 x 2^19 + 1,793 x 262,016 = 806,911,872 (0.751 x 2^30)
+   * - 0, after a shot of at least 112 pairs
+     - 0 to 2, on taps 575, 404 and 142
+     - 1,121 x 2^19 + 1,315 x 262,016 = 932,277,888 (0.868 x 2^30)
+   * - 0, after a shorter shot
+     - -4 to 2 (output 3 always comes from three 16-pair groups)
+     - 2,339 x 2^19 + 97 x 262,016 = 1,251,725,184 (1.166 x 2^30)
+
+Only FIR output 0 after a shot of fewer than 112 pairs (7 groups) can reach
+the clamp, and a bin takes it only with ``ACQ_BIN`` at 0. At the top's pins the
+sequencer starts each shot of a trace ``SHOT_LEN`` pairs after the one before.
+With ``BINS`` at 2 or more, a trace whose shots are shorter than 128 pairs
+never ends, because bin 1 never gets its FIR output, and its bins are never
+streamed. The shot ahead of a trace's first shot is the previous trace's last
+one, or a core reset clears the history. From the ADC pins the clamp
+therefore also needs a void that cuts a shot short, or ``BINS`` below 2, in
+addition to ``ACQ_BIN`` at 0, and all of these are outside the rules.
+
+The partition testbench reaches the clamp from the partition's pins with
+``ACQ_BIN`` at 0. After a core reset, restarts every 12 pairs make four groups
+of 48 pairs and a first shot group of 72. The samples of each group set its
+CIC output to 0.98 of full scale, with the sign of its tap on X and the
+opposite sign on Y. The shot's first FIR sums are then 1,227,183,855 on XI and
+-1,227,223,029 on YI (1.143 x 2^30), and both lanes clamp.
+
 Power stage and averager
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -237,6 +304,17 @@ measurement of tone t:
 3. Loop filter, 32-bit and modulo 2^32: ``I_t += e <<< KI_SHIFT``, then
    ``C_t = I_t + (e <<< KP_SHIFT)``, with e sign-extended to 32 bits first.
 
+The pipeline computes each product in two cycles, each 17-bit factor split
+at bit 8 into a signed high part and an unsigned low byte, whose partial
+products are added in the second cycle. The CORDIC runs two iterations per
+stage. The second iteration is summed for both of its directions from the
+first iteration's operands, and the sign of the first iteration's y selects
+one. A value shifted right by s is then the sum of the operands shifted by s
+plus the carry out of their low s bits. This holds exactly while the first
+iteration does not overflow 26 bits, and it cannot. ``|Pr|`` and ``|Pi|`` are
+at most 2^31, so ``|x|`` and ``|y|`` start at most 2^23, and with the CORDIC
+gain of 1.65 no magnitude in any iteration reaches 2^25.
+
 ``C_t`` drives ``drift_corr`` of tone t. While ``DRIFT_EN`` is 0 measurements
 are discarded and the corrections keep their values. ``DRIFT_CLEAR`` and a
 core reset set every ``I_t`` and ``C_t`` to zero.
@@ -259,7 +337,7 @@ it. Both hierarchy crossings are registered on both sides.
    * - arbitration and tone select
      - 1
    * - conjugate product
-     - 2
+     - 3
    * - CORDIC, 14 iterations at two per stage
      - 7
    * - loop filter
@@ -269,9 +347,9 @@ it. Both hierarchy crossings are registered on both sides.
    * - planned word plus correction, registered
      - 1
    * - total, one tone
-     - 16
+     - 17
 
-Four measurements that arrive together are served in 16, 17, 18 and 19
+Four measurements that arrive together are served in 17, 18, 19 and 20
 cycles, against the limit of 23. The tracker counts, for every correction,
 the cycles from its input register to its output register and adds the three
 partition-side cycles. The largest total since the last reset or
@@ -500,12 +578,21 @@ default rule, and one roots the top's own tree, which the tree builder grows
 below it. Each partition's slow view gives the mean clock latency of its
 registers. Delay cells and buffers go ahead of the top's root until the mean
 arrival at the top's registers is within 0.05 ns of the partitions' (pin
-arrival plus that latency). Each SRAM's clock leaves out the last balancing
-buffers of its branch, four in a partition and one at the top, because SRAM
-read paths bind. The repair on the routed database takes out up to three more
-where an SRAM's read paths are still short of 0.05 ns. A leaf of the top's
-tree whose clock-pin slew is over 0.15 ns at the slow corner gets a buffer at
-its sinks.
+arrival plus that latency). Each partition SRAM's clock leaves out the last
+four balancing buffers of its branch, because its read paths bind. The repair
+on the routed database takes out up to three more where an SRAM's read paths
+are still short of 0.05 ns. The top's plan SRAMs are clocked with their
+neighbours, since their read data for a register access passes a register of
+its own before it meets the register read data. A leaf of the top's tree whose
+clock-pin slew is over 0.15 ns at the slow corner gets a buffer at its sinks.
+
+The block's skew counts every core_clk sink, the partitions' included. The
+partitions' views give the earliest and latest arrival at their sinks as well
+as the mean. After the balance, a clock gate of the top whose sinks arrive
+more than 0.70 ns after the partitions' earliest sink is moved one buffer up
+its branch, and a leaf whose sinks arrive more than 0.70 ns before the latest
+sink of the block gets delay cells ahead of its driver. The 0.1 ns left to the
+0.8 ns limit is kept for routing.
 
 .. list-table:: Core clock insertion budget, slow corner
    :header-rows: 1

@@ -2,7 +2,7 @@ set level $::env(LEVEL)
 set build build/$level
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set flow_dir [file dirname [info script]]
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 source $flow_dir/$level/settings.tcl
 

@@ -4,6 +4,55 @@ load_checkpoint $build/3_pdn.odb
 routing_layers
 set_dont_use $dont_use
 
+# datapath columns
+# Each entry puts the registers of a pipeline stage in a column, bit b of every word
+# at one height, so that the stage's logic settles between its input and output
+# columns with its carry chains and shifts running up the column rather than along
+# the band. The registers stay put through global placement and are then released.
+set column_insts {}
+if {[info exists datapath_columns]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows [$block getRows]
+  foreach column $datapath_columns {
+    lassign $column prefix x bottom top bits
+    set words {}
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[string first $prefix $name] != 0} continue
+      if {![regexp {^([a-z_]+)(?:\[(\d+)\])?\$} [string range $name [string length $prefix] end] -> word bit]} continue
+      if {$bit eq ""} { set bit 0 }
+      dict lappend words $word [list $bit $inst]
+    }
+    set pitch [expr {($top - $bottom) / double($bits)}]
+    set offset 0.0
+    foreach word [lsort [dict keys $words]] {
+      foreach entry [dict get $words $word] {
+        lassign $entry bit inst
+        set y [expr {round(($bottom + ($bit + 0.5) * $pitch) * $dbu)}]
+        set want [expr {round(($x + $offset) * $dbu)}]
+        set best ""
+        foreach row $rows {
+          set row_y [lindex [$row getOrigin] 1]
+          set box [$row getBBox]
+          if {$row_y > $y || $want < [$box xMin] || $want > [$box xMax] - 20 * $dbu} continue
+          if {$best eq "" || $row_y > [lindex [$best getOrigin] 1]} { set best $row }
+        }
+        if {$best eq ""} { utl::error FLW 430 "no row under [$inst getName] at $x um" }
+        set site [[$best getSite] getWidth]
+        set row_x [lindex [$best getOrigin] 0]
+        set left [expr {$row_x + round(($want - $row_x) / double($site)) * $site}]
+        $inst setOrient [$best getOrient]
+        $inst setLocation $left [lindex [$best getOrigin] 1]
+        $inst setPlacementStatus FIRM
+        lappend column_insts $inst
+      }
+      set offset [expr {$offset + $column_step}]
+    }
+  }
+  puts "datapath columns: [llength $column_insts] registers"
+}
+
 # global placement
 # The first pass places cells only, so that the pins can be ordered against them and
 # the high-fanout nets buffered before the timing-driven pass.
@@ -14,6 +63,7 @@ with_test_controls_free {
   repair_design -verbose
   global_placement -density $place_density {*}$global_placement_args
 }
+foreach inst $column_insts { $inst setPlacementStatus PLACED }
 
 # scan chains
 source $flow_dir/scan_chains.tcl

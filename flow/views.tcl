@@ -26,9 +26,17 @@ if {$::clock_tree_built} {
   estimate_parasitics -placement
 }
 
-# The top balances its own tree against this mean arrival at the registers.
+# The top balances its own tree against the mean arrival at the registers, and
+# keeps its own sinks within the block's skew of the earliest and latest ones here,
+# SRAMs included. Each arrival is the mean of its early and late one, as in the
+# block's skew figure.
+set sink_arrivals {}
+foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */A_CLK]] {
+  lappend sink_arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
 set latency [open $build/${top}_latency_$corner.txt w]
-puts $latency [format "%.4f" [mean_clock_arrival core_clk]]
+puts $latency [format "%.4f %.4f %.4f" [mean_clock_arrival core_clk] \
+  [tcl::mathfunc::min {*}$sink_arrivals] [tcl::mathfunc::max {*}$sink_arrivals]]
 close $latency
 
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/${top}_$corner.lib

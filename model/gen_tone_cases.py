@@ -23,15 +23,21 @@ SHOT_WORDS = 8
 
 SOURCE_FILE = 0
 SOURCE_PRNG = 1
+SOURCE_HELD = 2
 
 FLAG_BURST = 1
 FLAG_READ_AFTER_RESET = 2
 FLAG_COMPARE = 4
 FLAG_IGNORE_GAPS = 8
+FLAG_EXACT_RESET = 16
+FLAG_TEST_MODE = 32
 
 SHOT_FIRST = 1
 SHOT_MEAS = 2
 SHOT_DONE = 4
+
+CIC_WRAP = 1 << 30
+FIR_LIMIT = 1 << 30
 
 
 def xorshift_samples(seed, count):
@@ -45,6 +51,119 @@ def xorshift_samples(seed, count):
         x[n] = ((state >> 18) ^ 0x2000) - 0x2000
         y[n] = ((state & 0x3FFF) ^ 0x2000) - 0x2000
     return x, y, state
+
+
+def wrap30(value):
+    return ((value + CIC_WRAP // 2) % CIC_WRAP) - CIC_WRAP // 2
+
+
+def cic_by_pair(mixed, starts):
+    # integrators and combs pair by pair from a core reset, for decimation
+    # groups of any length, which the reference model does not cover
+    integ = [0, 0, 0]
+    snapshots = [0, 0, 0]
+    count = 0
+    fresh = False
+    outputs = []
+    for pair, value in enumerate(mixed):
+        start = pair in starts
+        phase = 0 if start else count
+        fresh_now = start or fresh
+        integ[0] += int(value)
+        integ[1] += integ[0]
+        integ[2] += integ[1]
+        if phase & 15 == 15:
+            snapshots.append(integ[2])
+            s = snapshots
+            comb = wrap30(s[-1] - 3 * s[-2] + 3 * s[-3] - s[-4])
+            outputs.append((comb >> 10, phase >> 4 == 3, fresh_now))
+        count = (phase + 1) & 63
+        fresh = fresh_now and phase != 63
+    return outputs
+
+
+def fir_sums(cic, coefs):
+    line = [0] * len(coefs)
+    sums = []
+    for value, tick, first in cic:
+        line = [value] + line[:-1]
+        if tick:
+            sums.append((sum(c * v for c, v in zip(coefs, line)), first))
+    return sums
+
+
+def third_response(delay):
+    return (delay + 1) * (delay + 2) // 2
+
+
+def clamp_stimulus(coefs, sign, group=48, first_group=72, tail=128, level=0.98):
+    """Samples of a run from a core reset whose first FIR output of the last
+    shot passes the 20-bit limit with the given sign, with the pairs that carry
+    shot_start.
+
+    Restarts less than 16 pairs apart stretch the decimation groups before the
+    shot, and then the combs no longer cancel the integrators' history. Each
+    stretched group's samples set its CIC output, modulo 2^30, to nearly full
+    scale with the sign of its tap times `sign`, and the shot's first group
+    sets the three outputs that it shares with the shot's second and third
+    groups.
+    """
+    if len(coefs) != 8:
+        raise ValueError("the clamp stimulus is laid out for 8 taps")
+    ends = [group - 1]
+    for _ in range(3):
+        ends.append(ends[-1] + group)
+    ends.append(ends[-1] + first_group)
+    for _ in range(3):
+        ends.append(ends[-1] + 16)
+    begin = ends[4] - 15
+    samples = np.zeros(ends[-1] + 1 + tail, dtype=np.int64)
+    samples[ends[4] + 1:ends[-1] + 1] = -8192 if sign > 0 else 8191
+
+    # restarts every 12 pairs keep the phase off 15 until each group's end
+    starts = set()
+    previous = -1
+    for end in ends[:5]:
+        restart = end - 15
+        while restart > previous:
+            starts.add(restart)
+            restart -= 12
+        previous = end
+
+    def combs(values):
+        mixed = (values * 2047) >> 8
+        integ3 = np.cumsum(np.cumsum(np.cumsum(mixed.astype(object))))
+        s = [0, 0, 0] + [integ3[end] for end in ends]
+        return [s[i + 3] - 3 * s[i + 2] + 3 * s[i + 1] - s[i] for i in range(8)]
+
+    def quantize(mixed):
+        return np.clip(np.round(mixed * 256 / 2047), -8192, 8191).astype(np.int64)
+
+    goals = [int(sign * np.sign(c) * level * CIC_WRAP / 2) for c in coefs[::-1]]
+    for index in range(4):
+        pairs = np.arange(ends[index - 1] + 1 if index else 0, ends[index] + 1)
+        need = wrap30(goals[index] - combs(samples)[index])
+        weight = np.array([third_response(ends[index] - p) for p in pairs], dtype=float)
+        samples[pairs] = quantize(need * weight / np.dot(weight, weight))
+
+    pairs = np.arange(ends[3] + 1, ends[4] + 1)
+    rows = np.array([[third_response(ends[4] - p) for p in pairs],
+                     [third_response(ends[5] - p) - 3 * third_response(ends[4] - p) for p in pairs],
+                     [third_response(ends[6] - p) - 3 * third_response(ends[5] - p)
+                      + 3 * third_response(ends[4] - p) for p in pairs]], dtype=float)
+    inverse = np.linalg.pinv(rows)
+    base = combs(samples)[4:7]
+    best = None
+    for wraps in np.ndindex(9, 9, 9):
+        want = np.array([goals[4 + i] - base[i] + CIC_WRAP * (w - 4) for i, w in enumerate(wraps)], dtype=float)
+        mixed = np.zeros(len(pairs))
+        for _ in range(200):
+            mixed = np.clip(mixed + inverse @ (want - rows @ mixed), -65000, 65000)
+        miss = np.max(np.abs(rows @ mixed - want))
+        if best is None or miss < best[0]:
+            best = (miss, mixed)
+    samples[pairs] = quantize(best[1])
+    return samples, sorted(starts | {begin}), begin
 
 
 def signal(rng, kind, count, settle, freq_before, freq_after):
@@ -122,7 +241,8 @@ class Case:
 
     def trace(self, shots, bins, leak_start, leak_half, acq_extra=0, pol=0, shift=6,
               pre=40, corr_init=None, corr_delay=14, gaps="rate", reset=None,
-              read_after_reset=False, compare=None, replay=None, prng_seed=None, read_extra=4):
+              read_after_reset=False, compare=None, replay=None, prng_seed=None, held=None,
+              exact_reset=False, test_mode=False, read_extra=4):
         rng = self.rng
         acq = self.acq_bin(leak_start, leak_half, acq_extra)
         settle = leak_start + 2 * leak_half + tone.SETTLE_DELAY
@@ -139,6 +259,12 @@ class Case:
             flags |= FLAG_COMPARE | (compare << 16)
         if replay is not None:
             flags |= FLAG_IGNORE_GAPS | FLAG_BURST
+        if exact_reset:
+            if gaps != "burst":
+                raise ValueError("an exact reset is timed on pairs in every cycle")
+            flags |= FLAG_EXACT_RESET
+        if test_mode:
+            flags |= FLAG_TEST_MODE
 
         results = []
         finals = []
@@ -162,6 +288,10 @@ class Case:
             elif prng_seed is not None:
                 offset = NONE
                 x, y, state = xorshift_samples(state, length)
+            elif held is not None:
+                offset = NONE
+                x = np.full(length, held[0], dtype=np.int64)
+                y = np.full(length, held[1], dtype=np.int64)
             else:
                 offset = len(self.stim)
                 x, y = signal(rng, kind, length, settle, before, after)
@@ -214,18 +344,65 @@ class Case:
                 last = tone.BIN_SAMPLES * (acq + k) + tone.BIN_SAMPLES - 1
                 if last >= reset_pair:
                     self.image[k] = old[k]
-                elif last + RESET_MARGIN > reset_pair:
+                elif last + RESET_MARGIN > reset_pair and not exact_reset:
                     self.image[k] = None
                 else:
                     self.image[k] = new[k]
             self.corr = 0
 
+        if prng_seed is not None:
+            source, seed = SOURCE_PRNG, prng_seed
+        elif held is not None:
+            source, seed = SOURCE_HELD, ((held[0] & 0x3FFF) << 14) | (held[1] & 0x3FFF)
+        else:
+            source, seed = SOURCE_FILE, 0
         self.trace_words.append([len(shots), acq, bins, pol, shift, pre, trace_corr & 0xFFFFFFFF,
-                                 corr_delay, SOURCE_PRNG if prng_seed is not None else SOURCE_FILE,
-                                 prng_seed if prng_seed is not None else 0,
-                                 leak_start, leak_half, reset_shot, reset_pair, bins_offset, flags,
-                                 reads])
+                                 corr_delay, source, seed, leak_start, leak_half, reset_shot,
+                                 reset_pair, bins_offset, flags, reads])
         return results
+
+    def clamp_trace(self, read_extra=1024):
+        # ACQ_BIN 0 breaks the software rule on purpose: only FIR output 0 of a
+        # shot can reach the limit, and only when its taps meet decimation groups
+        # stretched by restarts (specification, FIR output limit)
+        coefs = self.channel.coefs
+        x, starts, begin = clamp_stimulus(coefs, 1)
+        y, _, _ = clamp_stimulus(coefs, -1)
+        flags = np.zeros(len(x), dtype=np.int64)
+        flags[starts] |= 0b10000
+        flags[begin] |= 0b01000
+        word = (flags << 28) | ((x & 0x3FFF) << 14) | (y & 0x3FFF)
+        offset = len(self.stim)
+        self.stim.extend(int(w) for w in word)
+        length = len(x) - begin
+        self.shot_words.append([offset, begin, 0, 0, 0, 0, 0, begin])
+        self.shot_words.append([offset + begin, length, 0, 0, SHOT_FIRST | SHOT_DONE, 0, 0, length])
+
+        # the phase stays 0, so every pair is mixed with T[255] and -T[0]
+        sine, cosine = tone.nco_tables(np.zeros(len(x), dtype=np.int64))
+        power = [0, 0]
+        totals = []
+        for lane in tone.mix(x, sine, cosine) + tone.mix(y, sine, cosine):
+            ticks = fir_sums(cic_by_pair(lane, set(starts)), coefs)
+            shot = next(n for n, (total, first) in enumerate(ticks) if first)
+            for k in range(2):
+                total = ticks[shot + k][0]
+                totals.append(total)
+                value = int(tone.saturate(np.int64(total >> 11), 20))
+                power[k] += value * value
+        # totals run lane by lane (XI, XQ, YI, YQ), two outputs each
+        if totals[0] < FIR_LIMIT or totals[4] >= -FIR_LIMIT:
+            raise ValueError("the clamp stimulus no longer reaches both FIR limits")
+
+        bins_offset = len(self.bin_words)
+        self.image[:2] = [p >> 6 for p in power]
+        reads = 2
+        while reads < min(2 + read_extra, 1024) and self.image[reads] is not None:
+            reads += 1
+        self.bin_words.extend(self.image[:reads])
+        self.corr = 0
+        self.trace_words.append([2, 0, 2, 0, 0, 0, 0, 14, SOURCE_FILE, 0, 0, 0, NONE, NONE,
+                                 bins_offset, 0, reads])
 
     def write(self):
         path = OUT / self.name
@@ -323,6 +500,17 @@ def build(taps):
                reset=(0, 20), read_after_reset=True)
     case.trace([{"kind": "noise"}, {"kind": "weak"}],
                bins=10, leak_start=8, leak_half=8, pol=1, shift=3, pre=0, corr_init=0)
+    # the SRAM hold blocks the write of bin 290 (bank 1) in the cycle before
+    # the reset acts, and the next trace starts from that reset
+    acq = case.acq_bin(8, 8, 0)
+    case.trace([{"kind": "prng"}, {"kind": "prng"}],
+               bins=300, leak_start=8, leak_half=8, pol=0, shift=6, gaps="burst",
+               prng_seed=0x5EED0290, reset=(1, 64 * (acq + 290) + 63), exact_reset=True)
+    case.clamp_trace()
+    # test_mode at 1 hands core_rst_n straight to the reset and the SRAM hold
+    case.trace([{"kind": "prng"}, {"kind": "prng"}],
+               bins=10, leak_start=8, leak_half=8, pol=1, shift=5, prng_seed=0x7E57D0DE,
+               test_mode=True)
     cases.append(case)
 
     # every bin of every SRAM, and FIR outputs past 2,048, with samples from
@@ -335,6 +523,12 @@ def build(taps):
     case.trace([{"kind": "prng"}, {"kind": "prng"}],
                bins=8, leak_start=4, leak_half=12, pol=0, shift=5, prng_seed=0x0BADCAFE,
                read_extra=1024)
+    # bins past 2^38 after 130 shots of full-scale DC at phase 0
+    case.trace([{"kind": "held", "freq": 0, "corr": 0}] * 130,
+               bins=2, leak_start=0, leak_half=1, pol=0, shift=8, gaps="burst",
+               held=(-8192, -8192), corr_init=0)
+    if not all(value >> 38 & 1 for value in case.image[:2]):
+        raise ValueError("the held trace no longer sets bit 38 of its bins")
     cases.append(case)
     return cases
 

@@ -108,3 +108,8 @@ max = 0
 [[goal]]
 figure = "bench_drift_loop_cycles"
 max = 23
+
+# outline fixed at RTL freeze: 3,342.24 x 2,252.88 um, about 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 7529700

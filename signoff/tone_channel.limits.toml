@@ -20,3 +20,8 @@ top_layer = "Metal5"               # signals on Metal1 to Metal5
 
 [limits]
 ir_drop_pct = 2.0                  # the partition's share of 3%; the top has 1%
+
+# outline fixed at RTL freeze: 1,585.92 x 963.90 um, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1528700

@@ -6,6 +6,24 @@ synth = "build/tone_channel/1_synth.v"
 odb = "build/tone_channel/7_final.odb"
 gds = "build/tone_channel/7_final.gds"
 
+
+# one Liberty release everywhere: the kit's standard cells, as the flow, the views and
+# flat timing read them
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tone_channel_func.sdc"]
@@ -42,3 +60,19 @@ name = "four_state_unreset_index"
 patch = "tests/faults/four_state_unreset_index.patch"
 command = "python3 scripts/four_state.py tone_channel --out four_state_fault"
 says = "bins_done = x"
+
+[[fault]]
+patch = "tests/faults/fir_no_saturation.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/sram_hold_ignored_bank1.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/sram_hold_stuck_in_test_mode.patch"
+fails = "bench:run/test=reset"
+
+[[fault]]
+patch = "tests/faults/bin_read_bit38_low.patch"
+fails = "bench:run/test=full"

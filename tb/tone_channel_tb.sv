@@ -3,7 +3,7 @@
 module tone_channel_tb;
 
   localparam int MAX_TRACES = 16;
-  localparam int MAX_SHOTS = 64;
+  localparam int MAX_SHOTS = 256;
   localparam int MAX_STIM = 65536;
   localparam int MAX_BINS = 8192;
   localparam int TRACE_WORDS = 17;
@@ -17,6 +17,10 @@ module tone_channel_tb;
   localparam int FLAG_READ_AFTER_RESET = 2;
   localparam int FLAG_COMPARE = 4;
   localparam int FLAG_IGNORE_GAPS = 8;
+  localparam int FLAG_EXACT_RESET = 16;
+  localparam int FLAG_TEST_MODE = 32;
+  localparam int SOURCE_FILE = 0;
+  localparam int SOURCE_HELD = 2;
   localparam int SHOT_FIRST = 1;
   localparam int SHOT_MEAS = 2;
   localparam int SHOT_DONE = 4;
@@ -289,7 +293,7 @@ module tone_channel_tb;
   // bin reads, every bin below count once, in random order
   task automatic read_bins(input int trace, input int count, input int offset,
                            input logic [31:0] reset_pair, input int acq, input int reset_at,
-                           input bit again);
+                           input bit again, input bit exact);
     int order [1024];
     int pick;
     int swap;
@@ -308,7 +312,7 @@ module tone_channel_tb;
 
     for (int k = 0; k < count; k++) begin
       if (k == reset_at) begin
-        pulse_reset();
+        pulse_reset(1'b0);
         return;
       end
       repeat (k == 0 || (reset_at >= 0 && k + 3 >= reset_at) ? 0 : $urandom % 3) begin
@@ -332,7 +336,7 @@ module tone_channel_tb;
         last = 64 * (acq + order[k]) + 63;
         if (last >= int'(reset_pair)) begin
           slot_new[slot] = bins_mem[offset + count + order[k]];
-        end else if (last + 128 > int'(reset_pair)) begin
+        end else if (last + 128 > int'(reset_pair) && !exact) begin
           slot_either[slot] = 1'b1;
         end
       end
@@ -344,7 +348,7 @@ module tone_channel_tb;
     end
   endtask
 
-  task automatic pulse_reset();
+  task automatic pulse_reset(input bit quiet);
     $display("core_rst_n low in cycle %0d", cycle);
 
     // reads in flight: data due before the reset acts, none after, and either
@@ -374,7 +378,9 @@ module tone_channel_tb;
         end else begin
           set_idle();
         end
-        bins_rd_en = 1'($urandom);
+        // a quiet reset sends no read before the reset acts, which would move
+        // the blocked write to the read's bank
+        bins_rd_en = quiet && k < 3 ? 1'b0 : 1'($urandom);
         bins_rd_addr = 10'($urandom);
       end
       if (k == RESET_CYCLES) begin
@@ -409,6 +415,8 @@ module tone_channel_tb;
     int stim_base;
     int shot_flags;
     int gap;
+    bit exact;
+    int reset_index;
     logic [35:0] word;
 
     shots = int'(trace_word(trace, 0));
@@ -423,7 +431,9 @@ module tone_channel_tb;
     offset = int'(trace_word(trace, 14));
     flags = int'(trace_word(trace, 15));
     burst = (flags & FLAG_BURST) != 0;
+    exact = (flags & FLAG_EXACT_RESET) != 0;
     corr_delay = trace_word(trace, 7);
+    test_mode = (flags & FLAG_TEST_MODE) != 0;
 
     cfg_acq_bin = 12'(acq);
     cfg_bins = 11'(count);
@@ -441,7 +451,7 @@ module tone_channel_tb;
       stim_base = int'(shot_word(shot, 0));
       length = int'(shot_word(shot, 1));
       shot_flags = int'(shot_word(shot, 4));
-      if (source == 0) begin
+      if (source == SOURCE_FILE) begin
         window_last = -1;
         settle = -1;
         for (int i = 0; i < length; i++) begin
@@ -457,35 +467,49 @@ module tone_channel_tb;
         settle = leak_start + 2 * leak_half + 32;
       end
 
+      // An exact reset falls so that the first reset stage blocks the SRAM
+      // write of the bin whose last pair is reset_pair. The write comes one
+      // cycle before bins_done would, and the stage acts one cycle after the
+      // pin, so the pin falls done_latency - 2 pairs after that pair.
+      reset_index = int'(reset_pair);
+      if (exact && reset_shot == 32'(s)) begin
+        if (!burst || done_latency < 0) begin
+          fail("exact reset without pairs on every cycle and a measured bins_done latency");
+        end
+        reset_index = int'(reset_pair) + done_latency - 2;
+      end
+
       for (int i = 0; i < length; i++) begin
-        if (reset_shot == 32'(s) && reset_pair == 32'(i)) begin
-          pulse_reset();
+        if (reset_shot == 32'(s) && reset_index == i) begin
+          pulse_reset(exact);
           if ((flags & FLAG_READ_AFTER_RESET) != 0) begin
             // and again after a shot's worth of pairs, which must write nothing
-            read_bins(trace, count, offset, reset_pair, acq, -1, 1'b0);
+            read_bins(trace, count, offset, reset_pair, acq, -1, 1'b0, exact);
             repeat (last_bin + 256) begin
               blank_cycle();
             end
-            read_bins(trace, count, offset, NONE, acq, -1, 1'b1);
+            read_bins(trace, count, offset, NONE, acq, -1, 1'b1, 1'b0);
           end
           return;
         end
 
         // the pair and its idle cycles
-        if (source == 0) begin
+        if (source == SOURCE_FILE) begin
           word = stim_mem[stim_base + i];
           gap = (flags & FLAG_IGNORE_GAPS) != 0 ? 0 : int'(word[35:33]);
         end else begin
-          state ^= state << 13;
-          state ^= state >> 17;
-          state ^= state << 5;
+          if (source != SOURCE_HELD) begin
+            state ^= state << 13;
+            state ^= state >> 17;
+            state ^= state << 5;
+          end
           word = '0;
           word[32] = i == 0;
           word[31] = i == 0 && (shot_flags & SHOT_FIRST) != 0;
           word[29] = i >= leak_start && i < leak_start + leak_half;
           word[30] = i >= leak_start + leak_half && i < leak_start + 2 * leak_half;
           word[28] = i == settle;
-          word[27:14] = state[31:18];
+          word[27:14] = source == SOURCE_HELD ? state[27:14] : state[31:18];
           word[13:0] = state[13:0];
           gap = 0;
           while (!pattern_pair()) begin
@@ -542,7 +566,7 @@ module tone_channel_tb;
     end
     done_open = 1'b0;
     read_bins(trace, int'(trace_word(trace, 16)), offset, NONE, acq,
-              reset_shot == 32'(shots) ? int'(reset_pair) : -1, 1'b0);
+              reset_shot == 32'(shots) ? int'(reset_pair) : -1, 1'b0, 1'b0);
     if ((flags & FLAG_COMPARE) != 0) begin
       for (int k = 0; k < count; k++) begin
         if (readback[trace][k] !== readback[flags >> 16][k]) begin
@@ -550,6 +574,7 @@ module tone_channel_tb;
         end
       end
     end
+    test_mode = 1'b0;
   endtask
 
   initial begin
@@ -568,7 +593,7 @@ module tone_channel_tb;
     traces = int'(trace_mem[0]);
     file_source = 1'b0;
     for (int t = 0; t < traces; t++) begin
-      file_source |= trace_word(t, 8) == 0;
+      file_source |= trace_word(t, 8) == SOURCE_FILE;
     end
     if (file_source) begin
       $readmemh({"tests/cases/tone/", test_name, ".stim.hex"}, stim_mem);

@@ -7,7 +7,9 @@ set cts_buffer_distance 300
 # A leaf with a clock pin over this slew at the slow corner gets a buffer beside its
 # sinks, for the 150 ps limit at the typical corner
 set far_leaf_slew 0.15
-set sram_clock_advance 1
+# The plan SRAMs' read data is registered before it meets other logic, so they are
+# clocked with their neighbours.
+set sram_clock_advance 0
 
 # trunk from the corner pin, in buffers of 16 every 300 um
 set trunk_buffer sg13g2_buf_16
@@ -22,6 +24,10 @@ set balance_coarse_step 0.5
 set balance_cell sg13g2_buf_8
 set balance_step 0.1
 set balance_limit 24
+# every core_clk sink within this of every other at the slow corner before routing,
+# for the 0.8 ns limit, with at most so many delay cells ahead of early leaves
+set skew_window 0.70
+set skew_window_limit 200
 
 # repair after the tree
 set cts_cap_margin 40

@@ -59,7 +59,7 @@ proc clock_arrival {pin_name} {
 }
 
 set latency_file [open build/tone_channel/tone_channel_latency_slow.txt]
-set partition_latency [string trim [read $latency_file]]
+lassign [string trim [read $latency_file]] partition_latency partition_earliest partition_latest
 close $latency_file
 set partition_arrivals [lmap pin [get_pins u_tone*/core_clk] {
   expr {[clock_arrival [get_full_name $pin]] + $partition_latency}
@@ -85,6 +85,158 @@ while {1} {
   incr added
   estimate_parasitics -placement
 }
+
+# skew window
+# Every core_clk sink of the block, those inside the partitions too, must arrive within
+# the block's skew limit of every other. The partitions' sinks span their slow view's
+# range from each clock pin. At the top a gated tree hangs below its clock gate, so a
+# gate whose sinks arrive late is moved one buffer up its branch, and a leaf whose
+# sinks arrive early gets delay cells ahead of its driver. Each arrival is the mean of
+# its early and late one at the slow corner, as in the block's skew figure.
+proc mean_clock_arrival_at {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set times {}
+  foreach min_max {min max} {
+    set arrival ""
+    set paths [$vertex path_iterator rise $min_max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] ne "func_slow"} continue
+      if {$arrival eq "" || ($min_max eq "max" ? [$path arrival] > $arrival : [$path arrival] < $arrival)} {
+        set arrival [$path arrival]
+      }
+    }
+    $paths finish
+    if {$arrival eq ""} { utl::error FLW 421 "no slow clock arrival at $pin_name" }
+    lappend times [sta::time_sta_ui $arrival]
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+# sinks of the top's own tree by the cell that drives them
+proc leaf_groups {net} {
+  set groups {}
+  if {$net eq "NULL"} { return $groups }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set groups [dict merge $groups [leaf_groups [[$inst findITerm X] getNet]]]
+    } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
+      set groups [dict merge $groups [leaf_groups [[$inst findITerm GCLK] getNet]]]
+    } else {
+      lappend sinks [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $sinks]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { dict set groups [[$iterm getInst] getName] $sinks }
+    }
+  }
+  return $groups
+}
+
+proc window_arrivals {} {
+  global top_root_net
+  sta::worst_slack_cmd max
+  set arrivals {}
+  dict for {driver sinks} [leaf_groups $top_root_net] {
+    set times [lmap pin $sinks { mean_clock_arrival_at $pin }]
+    dict set arrivals $driver [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  return $arrivals
+}
+
+# the clock gate or buffer above a leaf driver, and the net that feeds that cell
+proc upstream_cell {inst} {
+  set input [expr {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  return [[$inst findITerm $input] getNet]
+}
+proc gate_above {inst} {
+  while {1} {
+    set net [upstream_cell $inst]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|s?lgcp)} [[$driver getMaster] getName]]} { return "" }
+    if {[regexp {^sg13g2_s?lgcp} [[$driver getMaster] getName]]} { return $driver }
+    set inst $driver
+  }
+}
+
+set top_root_net [[$root findITerm X] getNet]
+set partition_low 1e9
+set partition_high -1e9
+foreach pin [get_pins u_tone*/core_clk] {
+  set arrival [mean_clock_arrival_at [get_full_name $pin]]
+  set partition_low [expr {min($partition_low, $arrival + $partition_earliest)}]
+  set partition_high [expr {max($partition_high, $arrival + $partition_latest)}]
+}
+
+# late gated trees
+set hoisted {}
+dict for {driver range} [window_arrivals] {
+  if {[lindex $range 1] <= $partition_low + $skew_window} continue
+  set inst [$block findInst $driver]
+  set gate [expr {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]] ? $inst : [gate_above $inst]}]
+  if {$gate eq "" || [lsearch $hoisted [$gate getName]] >= 0} continue
+  set clock_pin [$gate findITerm CLK]
+  set feed [$clock_pin getNet]
+  set feeder ""
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} { set feeder [$iterm getInst] }
+  }
+  if {$feeder eq "" || ![string match sg13g2_buf* [[$feeder getMaster] getName]] ||
+      ![string match clkbuf_* [$feeder getName]]} continue
+  $clock_pin disconnect
+  $clock_pin connect [[$feeder findITerm A] getNet]
+  lappend hoisted [$gate getName]
+}
+estimate_parasitics -placement
+puts "skew window: [llength $hoisted] clock gates moved up a buffer"
+
+# early leaves
+set padded 0
+set arrivals [window_arrivals]
+set latest [tcl::mathfunc::max $partition_high {*}[lmap {driver range} $arrivals { lindex $range 1 }]]
+set earliest_allowed [expr {$latest - $skew_window}]
+dict for {driver range} $arrivals {
+  lassign $range low high
+  set short [expr {min($earliest_allowed - $low, $latest - $high)}]
+  if {$short < $balance_step / 2} continue
+  set inst [$block findInst $driver]
+  set box [$inst getBBox]
+  set x [expr {double([$box xMin]) / $dbu}]
+  set y [expr {double([$box yMin]) / $dbu}]
+  while {$short >= $balance_step / 2 && $padded < $skew_window_limit} {
+    set cell [expr {$short > $balance_coarse_step ? $balance_coarse_cell : $balance_cell}]
+    set input [expr {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set driver_input [$inst findITerm $input]
+    set upstream [$driver_input getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkwindow_$padded]
+    $delay setLocation [expr {round(($x - 2.0) * $dbu)}] [expr {round($y * $dbu)}]
+    $delay setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block clkwindow_${padded}_out]
+    $delayed setSigType CLOCK
+    $driver_input disconnect
+    [$delay findITerm A] connect $upstream
+    [$delay findITerm X] connect $delayed
+    $driver_input connect $delayed
+    incr padded
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set times [lmap pin [dict get [leaf_groups $delayed] $driver] { mean_clock_arrival_at $pin }]
+    set short [expr {min($earliest_allowed - [tcl::mathfunc::min {*}$times], $latest - [tcl::mathfunc::max {*}$times])}]
+  }
+}
+set arrivals [window_arrivals]
+set top_low [tcl::mathfunc::min {*}[lmap {driver range} $arrivals { lindex $range 0 }]]
+set top_high [tcl::mathfunc::max {*}[lmap {driver range} $arrivals { lindex $range 1 }]]
+puts [format "skew window: partitions %.3f to %.3f ns, top %.3f to %.3f ns, %d delay cells" \
+  $partition_low $partition_high $top_low $top_high $padded]
 
 # adc capture balance
 # The capture flops hang on one driver and three leaves, and arrive well ahead of the

@@ -25,6 +25,14 @@ set scan_chains {{16 core_clk} {17 core_clk} {18 adc_clk} {19 reg_clk}}
 # The band is packed tighter than a partition, because at 0.55 the placer spreads
 # the drift tracker's CORDIC stages along the band and into the east strip.
 set place_density 0.65
+# The CORDIC's stages lie under the east plan SRAM, each stage's output registers in
+# a column of five words, 26 bits high, one column every 160 um.
+set column_step 12.0
+set datapath_columns {}
+foreach stage {0 1 2 3 4 5 6} {
+  lappend datapath_columns [list "u_drift_tracker.g_cordic\[$stage\].u_stage.out_" \
+    [expr {2160.0 + 160.0 * $stage}] 990.0 1130.0 26]
+}
 set global_placement_args {-timing_driven}
 # Repeaters on nets that pass over a partition land where there are no rows, so the
 # legalizer may carry them up to half a partition to the nearest row.

@@ -42,7 +42,7 @@ set drt_violations_allowed 0
 
 # timing repair on the routed wires
 set eco_hold_margin 0.03
-set eco_setup_margin 0.0
+set eco_setup_margin 0.12
 set eco_setup_attempts 10
 set eco_global_route 0
 

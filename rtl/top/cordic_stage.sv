@@ -10,11 +10,13 @@ module cordic_stage #(
   input  logic signed [25:0]   in_x,
   input  logic signed [25:0]   in_y,
   input  logic signed [15:0]   in_z,
+  input  logic [2:0]           in_sign,
   output logic                 out_valid,
   output logic [TAG_WIDTH-1:0] out_tag,
   output logic signed [25:0]   out_x,
   output logic signed [25:0]   out_y,
-  output logic signed [15:0]   out_z
+  output logic signed [15:0]   out_z,
+  output logic [2:0]           out_sign
 );
 
   // round(atan(2^-i) * 32768 / pi)
@@ -40,36 +42,123 @@ module cordic_stage #(
 
   localparam int SECOND = ITERATION + 1;
 
-  logic signed [25:0] mid_x;
-  logic signed [25:0] mid_y;
-  logic signed [15:0] mid_z;
-  logic signed [25:0] next_x;
-  logic signed [25:0] next_y;
-  logic signed [15:0] next_z;
-  logic               stage_clk;
+  // carry-save step: a + b + c + carry_in equals sum + carry, modulo 2^26
+  function automatic logic [51:0] compress(input logic [25:0] a, input logic [25:0] b,
+                                           input logic [25:0] c, input logic carry_in);
+    logic [25:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {a ^ b ^ c, majority[24:0], carry_in};
+  endfunction
 
-  // two vectoring iterations, each driving y towards zero
+  // a + b + carry_in as one two-input adder, the carry entering below bit 0
+  function automatic logic [25:0] add(input logic [25:0] a, input logic [25:0] b, input logic carry_in);
+    logic [26:0] total;
+    total = {a, 1'b1} + {b, carry_in};
+    return total[26:1];
+  endfunction
+
+  // Two vectoring iterations, each driving y towards zero. The first one's
+  // result is kept as operands: mid_x = in_x + mid_x_term + in_y[25], and
+  // alike for y. Its values shifted right by SECOND are the operands shifted,
+  // plus the carry out of their low SECOND bits, which is exact while the
+  // first iteration does not overflow (magnitudes stay below 2^25 for every
+  // conjugate product). The second iteration is then summed for both of its
+  // directions at once, in carry-save form with one carry chain at the end,
+  // and the sign of mid_y only selects the result, so that no carry chain
+  // waits for another.
+  logic                      first_up;
+  logic                      first_up_sum;
+  logic signed [25:0]        y_data;
+  logic signed [25:0]        y_sum;
+  logic [25:0]               mid_x_term;
+  logic [25:0]               mid_y_term;
+  logic [25:0]               mid_y;
+  logic [SECOND+1:0]         low_x;
+  logic [SECOND+1:0]         low_y;
+  logic                      carry_x;
+  logic                      carry_y;
+  logic [25:0]               shifted_in_x;
+  logic [25:0]               shifted_in_y;
+  logic [25:0]               shifted_term_x;
+  logic [25:0]               shifted_term_y;
+  logic [51:0]               up_x_first;
+  logic [51:0]               up_x_second;
+  logic [51:0]               down_x_first;
+  logic [51:0]               down_x_second;
+  logic [51:0]               up_y_first;
+  logic [51:0]               up_y_second;
+  logic [51:0]               down_y_first;
+  logic [51:0]               down_y_second;
+  logic [25:0]               up_x;
+  logic [25:0]               up_y;
+  logic [25:0]               down_x;
+  logic [25:0]               down_y;
+  logic signed [15:0]        mid_z;
+  logic                      second_up;
+  logic signed [25:0]        next_x;
+  logic signed [25:0]        next_y;
+  logic signed [15:0]        next_z;
+  logic                      stage_clk;
+  logic                      sign_fill;
+  logic                      sign_sum;
+  logic                      sign_x;
+
+  // The sign of y steers the whole first iteration. The stage before registers it
+  // three more times, so that its loads are shared: in_y[25] selects the operands,
+  // in_sign[0] fills in_y's shifted copies, in_sign[1] serves y's sums and
+  // in_sign[2] is x's carry.
+  assign first_up     = !in_y[25];
+  assign first_up_sum = !in_sign[1];
+  assign y_data       = {in_sign[0], in_y[24:0]};
+  assign y_sum        = {in_sign[1], in_y[24:0]};
+
+  // first iteration as operands, -v written as ~v + 1
   always_comb begin
-    if (!in_y[25]) begin
-      mid_x = in_x + (in_y >>> ITERATION);
-      mid_y = in_y - (in_x >>> ITERATION);
-      mid_z = in_z + angle(ITERATION);
+    if (first_up) begin
+      mid_x_term  = y_data >>> ITERATION;
+      mid_y_term  = ~(in_x >>> ITERATION);
+      mid_z       = in_z + angle(ITERATION);
     end else begin
-      mid_x = in_x - (in_y >>> ITERATION);
-      mid_y = in_y + (in_x >>> ITERATION);
-      mid_z = in_z - angle(ITERATION);
-    end
-
-    if (!mid_y[25]) begin
-      next_x = mid_x + (mid_y >>> SECOND);
-      next_y = mid_y - (mid_x >>> SECOND);
-      next_z = mid_z + angle(SECOND);
-    end else begin
-      next_x = mid_x - (mid_y >>> SECOND);
-      next_y = mid_y + (mid_x >>> SECOND);
-      next_z = mid_z - angle(SECOND);
+      mid_x_term  = ~(y_data >>> ITERATION);
+      mid_y_term  = in_x >>> ITERATION;
+      mid_z       = in_z - angle(ITERATION);
     end
   end
+
+  assign mid_y = add(y_sum, mid_y_term, first_up_sum);
+
+  // carries out of the first iteration's low SECOND bits
+  assign low_x   = {1'b0, in_x[SECOND-1:0], 1'b1} + {1'b0, mid_x_term[SECOND-1:0], in_sign[2]};
+  assign low_y   = {1'b0, y_sum[SECOND-1:0], 1'b1} + {1'b0, mid_y_term[SECOND-1:0], first_up_sum};
+  assign carry_x = low_x[SECOND+1];
+  assign carry_y = low_y[SECOND+1];
+
+  // The second iteration, both directions. mid_x - (mid_y >>> SECOND) is written as
+  // mid_x + ~(in_y >>> SECOND) + ~(mid_y_term >>> SECOND) + 2 - carry_y, and alike.
+  assign shifted_in_x   = in_x >>> SECOND;
+  assign shifted_in_y   = y_data >>> SECOND;
+  assign shifted_term_x = $signed(mid_x_term) >>> SECOND;
+  assign shifted_term_y = $signed(mid_y_term) >>> SECOND;
+
+  assign up_x_first    = compress(in_x, mid_x_term, shifted_in_y, in_sign[2]);
+  assign up_x_second   = compress(up_x_first[51:26], up_x_first[25:0], shifted_term_y, 1'b0);
+  assign up_x          = add(up_x_second[51:26], up_x_second[25:0], carry_y);
+  assign down_x_first  = compress(in_x, mid_x_term, ~shifted_in_y, in_sign[2]);
+  assign down_x_second = compress(down_x_first[51:26], down_x_first[25:0], ~shifted_term_y, 1'b1);
+  assign down_x        = add(down_x_second[51:26], down_x_second[25:0], !carry_y);
+  assign up_y_first    = compress(y_sum, mid_y_term, ~shifted_in_x, first_up_sum);
+  assign up_y_second   = compress(up_y_first[51:26], up_y_first[25:0], ~shifted_term_x, 1'b1);
+  assign up_y          = add(up_y_second[51:26], up_y_second[25:0], !carry_x);
+  assign down_y_first  = compress(y_sum, mid_y_term, shifted_in_x, first_up_sum);
+  assign down_y_second = compress(down_y_first[51:26], down_y_first[25:0], shifted_term_x, 1'b0);
+  assign down_y        = add(down_y_second[51:26], down_y_second[25:0], carry_x);
+
+  // The selection is written as gates, because a multiplexer between two sums
+  // would be folded back into one sum with a multiplexed operand.
+  assign second_up = !mid_y[25];
+  assign next_x    = (up_x & {26{second_up}}) | (down_x & {26{!second_up}});
+  assign next_y    = (up_y & {26{second_up}}) | (down_y & {26{!second_up}});
+  assign next_z    = ((mid_z + angle(SECOND)) & {16{second_up}}) | ((mid_z - angle(SECOND)) & {16{!second_up}});
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -87,10 +176,15 @@ module cordic_stage #(
   );
 
   always_ff @(posedge stage_clk) begin
-    out_tag <= in_tag;
-    out_x   <= next_x;
-    out_y   <= next_y;
-    out_z   <= next_z;
+    out_tag  <= in_tag;
+    out_x    <= next_x;
+    out_y    <= next_y;
+    out_z    <= next_z;
+    sign_fill <= next_y[25];
+    sign_sum  <= next_y[25];
+    sign_x    <= next_y[25];
   end
+
+  assign out_sign = {sign_x, sign_sum, sign_fill};
 
 endmodule

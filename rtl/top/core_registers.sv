@@ -58,10 +58,11 @@ module core_registers (
   );
 
   // access sequence
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     ACCESS_IDLE,
     ACCESS_PLAN,
     ACCESS_PLAN_DATA,
+    ACCESS_PLAN_HOLD,
     ACCESS_ACK
   } access_state_t;
 
@@ -76,7 +77,7 @@ module core_registers (
   assign plan_space      = access_addr[15:10] == 6'b000100;
   assign register_access = state == ACCESS_IDLE && request_sync && !plan_space;
   assign register_write  = register_access && access_write;
-  assign rdata_load      = (register_access || state == ACCESS_PLAN_DATA) && !access_write;
+  assign rdata_load      = (register_access || state == ACCESS_PLAN_HOLD) && !access_write;
 
   assign plan_addr  = access_addr[9:0];
   assign plan_write = access_write;
@@ -106,6 +107,9 @@ module core_registers (
           end
         end
         ACCESS_PLAN_DATA: begin
+          state <= ACCESS_PLAN_HOLD;
+        end
+        ACCESS_PLAN_HOLD: begin
           state <= ACCESS_ACK;
         end
         ACCESS_ACK: begin

@@ -130,6 +130,42 @@ module drift_tracker (
     pick_a_diff <= 17'(a_i) - 17'(a_q);
   end
 
+  // partial products, each 17-bit factor split at bit 8
+  logic               partial_valid;
+  logic [6:0]         partial_tag;
+  logic signed [24:0] shared_high;
+  logic signed [24:0] shared_low;
+  logic signed [24:0] real_high;
+  logic signed [24:0] real_low;
+  logic signed [24:0] imag_high;
+  logic signed [24:0] imag_low;
+  logic               partial_clk;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= pick_valid;
+    end
+  end
+
+  clock_gate u_partial_gate (
+    .clk     (core_clk),
+    .enable  (pick_valid),
+    .scan_en (scan_en),
+    .gclk    (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial_tag <= pick_tag;
+    shared_high <= pick_a_i * $signed(pick_b_sum[16:8]);
+    shared_low  <= pick_a_i * $signed({1'b0, pick_b_sum[7:0]});
+    real_high   <= pick_b_q * $signed(pick_a_diff[16:8]);
+    real_low    <= pick_b_q * $signed({1'b0, pick_a_diff[7:0]});
+    imag_high   <= pick_b_i * $signed(pick_a_sum[16:8]);
+    imag_low    <= pick_b_i * $signed({1'b0, pick_a_sum[7:0]});
+  end
+
   // products
   logic               product_valid;
   logic [6:0]         product_tag;
@@ -142,22 +178,22 @@ module drift_tracker (
     if (!core_rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= pick_valid;
+      product_valid <= partial_valid;
     end
   end
 
   clock_gate u_product_gate (
     .clk     (core_clk),
-    .enable  (pick_valid),
+    .enable  (partial_valid),
     .scan_en (scan_en),
     .gclk    (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    product_tag    <= pick_tag;
-    product_shared <= pick_a_i * pick_b_sum;
-    product_real   <= pick_b_q * pick_a_diff;
-    product_imag   <= pick_b_i * pick_a_sum;
+    product_tag    <= partial_tag;
+    product_shared <= (33'(shared_high) <<< 8) + 33'(shared_low);
+    product_real   <= (33'(real_high) <<< 8) + 33'(real_low);
+    product_imag   <= (33'(imag_high) <<< 8) + 33'(imag_low);
   end
 
   // sums, scaling and the half-turn pre-rotation of the vectoring; the
@@ -172,6 +208,9 @@ module drift_tracker (
   logic signed [25:0] vector_x;
   logic signed [25:0] vector_y;
   logic signed [15:0] vector_z;
+  logic               sign_fill;
+  logic               sign_sum;
+  logic               sign_x;
   logic               vector_clk;
 
   assign real_sum     = product_shared - product_real;
@@ -197,13 +236,19 @@ module drift_tracker (
   always_ff @(posedge vector_clk) begin
     vector_tag <= product_tag;
     if (real_sum[32]) begin
-      vector_x <= 26'(real_negated >>> 8);
-      vector_y <= 26'(imag_negated >>> 8);
-      vector_z <= 16'sh8000;
+      vector_x    <= 26'(real_negated >>> 8);
+      vector_y    <= 26'(imag_negated >>> 8);
+      vector_z    <= 16'sh8000;
+      sign_fill   <= imag_negated[32];
+      sign_sum    <= imag_negated[32];
+      sign_x      <= imag_negated[32];
     end else begin
-      vector_x <= 26'(real_sum >>> 8);
-      vector_y <= 26'(imag_sum >>> 8);
-      vector_z <= 16'sh0000;
+      vector_x    <= 26'(real_sum >>> 8);
+      vector_y    <= 26'(imag_sum >>> 8);
+      vector_z    <= 16'sh0000;
+      sign_fill   <= imag_sum[32];
+      sign_sum    <= imag_sum[32];
+      sign_x      <= imag_sum[32];
     end
   end
 
@@ -213,12 +258,14 @@ module drift_tracker (
   logic signed [25:0] stage_x [8];
   logic signed [25:0] stage_y [8];
   logic signed [15:0] stage_z [8];
+  logic [2:0]         stage_sign [8];
 
   assign stage_valid[0] = vector_valid;
   assign stage_tag[0]   = vector_tag;
   assign stage_x[0]     = vector_x;
   assign stage_y[0]     = vector_y;
   assign stage_z[0]     = vector_z;
+  assign stage_sign[0]  = {sign_x, sign_sum, sign_fill};
 
   for (genvar index = 0; index < 7; index++) begin : g_cordic
     cordic_stage #(
@@ -233,11 +280,13 @@ module drift_tracker (
       .in_x       (stage_x[index]),
       .in_y       (stage_y[index]),
       .in_z       (stage_z[index]),
+      .in_sign    (stage_sign[index]),
       .out_valid  (stage_valid[index+1]),
       .out_tag    (stage_tag[index+1]),
       .out_x      (stage_x[index+1]),
       .out_y      (stage_y[index+1]),
-      .out_z      (stage_z[index+1])
+      .out_z      (stage_z[index+1]),
+      .out_sign   (stage_sign[index+1])
     );
   end
 
@@ -309,6 +358,6 @@ module drift_tracker (
     end
   end
 
-  loop_within_limit : assert property (@(posedge core_clk) disable iff (!core_rst_n) !filter_valid || loop_cycles <= 8'd19);
+  loop_within_limit : assert property (@(posedge core_clk) disable iff (!core_rst_n) !filter_valid || loop_cycles <= 8'd20);
 
 endmodule

@@ -294,7 +294,8 @@ module reg_port (
   assign lost_grew = adc_done && adc_status[63:48] != pairs_lost && adc_status[63:48] != 16'd0;
 
   assign irq_set = {lost_grew,
-                    adc_state == ADC_REQUEST && !adc_ack_sync && !adc_in_reset && wait_count == 6'd63 && !clock_missing,
+                    (adc_state == ADC_REQUEST ? !adc_ack_sync : adc_state == ADC_RELEASE && adc_ack_sync) &&
+                      !adc_in_reset && wait_count == 6'd63 && !clock_missing,
                     void_sync ^ void_seen,
                     trace_done_sync ^ trace_done_seen};
 
@@ -346,6 +347,7 @@ module reg_port (
           if (adc_ack_sync) begin
             adc_request   <= 1'b0;
             adc_state     <= ADC_RELEASE;
+            wait_count    <= '0;
             clock_missing <= 1'b0;
             if (!written_since && !settings_write) begin
               settings_pending <= 1'b0;
@@ -358,9 +360,17 @@ module reg_port (
             end
           end
         end
+        // a clock that stops before the acknowledge falls is missed as well
         ADC_RELEASE: begin
           if (!adc_ack_sync) begin
-            adc_state <= ADC_IDLE;
+            adc_state     <= ADC_IDLE;
+            clock_missing <= 1'b0;
+          end else if (!adc_in_reset) begin
+            if (wait_count == 6'd63) begin
+              clock_missing <= 1'b1;
+            end else begin
+              wait_count <= wait_count + 6'd1;
+            end
           end
         end
         default: begin

@@ -59,13 +59,16 @@ module sweep_plan (
 
   assign plan_words   = {rdata[1][63:32], rdata[1][31:0], rdata[0][63:32], rdata[0][31:0]};
 
-  always_comb begin
-    case (select_q)
-      2'd0:    access_rdata = rdata[0][31:0];
-      2'd1:    access_rdata = rdata[0][63:32];
-      2'd2:    access_rdata = rdata[1][31:0];
-      default: access_rdata = rdata[1][63:32];
-    endcase
+  // A register access's word is taken beside each SRAM in the cycle after its
+  // read and chosen between the two in the next, because the SRAMs' clock-to-output
+  // leaves too little of the cycle for the way across the band.
+  logic [1:0][31:0] word_q;
+
+  always_ff @(posedge core_clk) begin
+    word_q[0] <= select_q[0] ? rdata[0][63:32] : rdata[0][31:0];
+    word_q[1] <= select_q[0] ? rdata[1][63:32] : rdata[1][31:0];
   end
+
+  assign access_rdata = word_q[select_q[1]];
 
 endmodule
