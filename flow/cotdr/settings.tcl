@@ -28,11 +28,14 @@ set place_density 0.65
 # The CORDIC's stages lie under the east plan SRAM, each stage's output registers in
 # a column of five words, 26 bits high, one column every 160 um.
 set column_step 12.0
+# The loop filter's sum registers follow the last stage, so that the angle does not
+# cross the band back to the spine before its integration.
 set datapath_columns {}
 foreach stage {0 1 2 3 4 5 6} {
   lappend datapath_columns [list "u_drift_tracker.g_cordic\[$stage\].u_stage.out_" \
     [expr {2160.0 + 160.0 * $stage}] 990.0 1130.0 26]
 }
+lappend datapath_columns [list "u_drift_tracker.u_loop_filter.sum_" 3250.0 990.0 1130.0 32]
 set global_placement_args {-timing_driven}
 # Repeaters on nets that pass over a partition land where there are no rows, so the
 # legalizer may carry them up to half a partition to the nearest row.
