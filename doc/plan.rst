@@ -144,8 +144,12 @@ phase:
 when the shot started. ``F'`` is the same planned word with the correction
 computed from this shot's leak-through. The frequency register takes a new
 correction in the cycle after it arrives, and the settle sample comes 32
-samples after the window, so the correction has always arrived by then (the
-drift loop takes at most 23 cycles and a pair takes at least one). Pairs
+samples after the window, so the correction has always arrived by then. With
+a pair in every cycle, ``drift_meas`` loads its output register 8 cycles after
+the first pair past the window enters the partition, the loop takes at most
+20 cycles (four tones together, 23 allowed) and the NCO restart reads the
+frequency register 2 cycles after the settle pair enters, which leaves 6
+cycles to spare (3 at the loop's limit of 23). Pairs
 between its arrival and the settle sample reach no bin and no measurement.
 Before the first shot of a trace, while no shot runs, the NCO advances by ``F``
 on every pair.
@@ -399,8 +403,9 @@ the trace in progress finish.
 
 A void restarts the trace in progress from its first shot, which overwrites
 the bins instead of adding to them, so no voided shot leaves power in any bin.
-A void is caused by a reset of either side of the ADC FIFO and by a lost pair.
-It sets ``SHOT_VOID`` and counts in ``VOID_COUNT``. A void while no shot of a
+A void is caused by a reset of the ADC side of the FIFO and by a lost pair.
+It sets ``SHOT_VOID`` and counts in ``VOID_COUNT``. A core reset ends the
+trace in progress with the rest of the core domain and raises no void. A void while no shot of a
 trace has started (between traces, or while a started trace still waits for
 its first pair) only sets the flag.
 
@@ -445,7 +450,8 @@ The core domain's reset needs a running ``core_clk``. ``test_mode`` bypasses
 every synchronizer and pipeline, so that the tester holds the resets directly.
 
 A reset of either side of the ADC FIFO holds both sides' pointers in reset
-until both domains are out of reset, and voids the trace in progress. No port
+until both domains are out of reset. A reset of the ADC side voids the trace
+in progress, and a core reset clears it with the rest of the core domain. No port
 accepts a transfer while the logic behind it is in reset: ``reg_ack`` stays low
 during ``reg_rst_n``, an access to a core register waits until the core domain
 is out of reset, and ``trace_valid`` is low during the core reset. Registers
@@ -588,11 +594,11 @@ clock-pin slew is over 0.15 ns at the slow corner gets a buffer at its sinks.
 
 The block's skew counts every core_clk sink, the partitions' included. The
 partitions' views give the earliest and latest arrival at their sinks as well
-as the mean. After the balance, a clock gate of the top whose sinks arrive
-more than 0.70 ns after the partitions' earliest sink is moved one buffer up
-its branch, and a leaf whose sinks arrive more than 0.70 ns before the latest
-sink of the block gets delay cells ahead of its driver. The 0.1 ns left to the
-0.8 ns limit is kept for routing.
+as the mean. The top's gated trees are built apart from the rest of its tree,
+below their clock gates, so their sinks arrive late. After the balance, a
+clock gate of the top whose sinks arrive more than 0.70 ns after the
+partitions' earliest sink is moved one buffer up its branch. The 0.1 ns left
+to the 0.8 ns limit is kept for routing.
 
 .. list-table:: Core clock insertion budget, slow corner
    :header-rows: 1
@@ -624,3 +630,66 @@ Port delays count from the mean clock arrival at the port registers, except
 those of the ADC lanes, which count from ``adc_clk`` at the pin. Every
 partition output is driven by a flop and every partition input lands on a
 flop, so each side of a partition boundary gets about half the period.
+
+Verification
+------------
+
+The reference model (model/) writes the expected results that the top and
+partition testbenches read. A run of the top testbench (tb/cotdr_tb.sv) is
+named as the testbench prints it, by test and step
+(``reset_sweep/fifo_resets``). Unless a run needs a longer one, every reset
+is held for its minimum length from the Resets table. After it the runs check
+the register defaults, that a cut access landed whole or not at all, the next
+trace against the model, and after a core reset that the pairs read match the
+samples written since it, with none stale and none lost.
+
+.. list-table:: Reset cases
+   :header-rows: 1
+
+   * - Case
+     - Runs
+   * - ``core_rst_n`` alone in mid-traffic
+     - ``reset_core/core_mid_shot`` (in a shot), ``reset_core/core_readout_cut``
+       (during the readout)
+   * - ``adc_rst_n`` alone in mid-traffic
+     - ``reset_adc/adc_void_in_shot``, ``reset_adc/void_states``,
+       ``reset_sweep/fifo_resets``
+   * - ``reg_rst_n`` alone in mid-traffic
+     - ``reset_reg/reg_mid_shot``
+   * - access in the first cycle after ``core_rst_n`` ends
+     - ``reset_core/core_mid_shot`` (read), ``reset_core/core_held_access``
+       (writes raised during the reset and in the first cycle after it)
+   * - access in the first cycle after ``adc_rst_n`` ends
+     - ``reset_adc/adc_release_access`` (settings written from the first
+       ``reg_clk`` cycle), and every trace start, whose first pair is the
+       sample at the third ``adc_clk`` rise
+   * - access in the first cycle after ``reg_rst_n`` ends
+     - ``reset_reg/reg_mid_shot`` (read), ``reset_reg/reg_first_write``
+       (writes to the reg and the core domain)
+   * - each reset alone at its minimum length
+     - ``reset_core``, ``reset_adc``, ``reset_reg`` and the cuts of
+       ``reset_sweep`` below
+   * - all three together at their minimum lengths
+     - ``reset_sweep/fifo_resets`` (at four phases of ``adc_clk``),
+       ``reset_sweep/all_together``
+   * - from a random start state
+     - ``reset_sweep/random_start`` (random plan words, registers, gains and
+       traffic), which every reset of ``reset_sweep`` follows
+   * - in each cycle of a register access, ``reg_clk`` to ``core_clk`` and
+       back
+     - ``reset_sweep/reg_cut`` (``reg_rst_n`` at 48 points 4.1 ns apart),
+       ``reset_sweep/core_cut`` (``core_rst_n`` at 32 points 5.3 ns apart, in
+       a plan write and in a core register write)
+   * - in each cycle of a settings transfer, ``reg_clk`` to ``adc_clk`` and
+       back
+     - ``reset_sweep/adc_cut`` (``adc_rst_n``) and
+       ``reset_sweep/reg_cut_settings`` (``reg_rst_n``), each at 16 points
+       11.3 ns apart
+   * - in each cycle of an event's crossing, ``core_clk`` to ``reg_clk``
+     - ``reset_sweep/event_cut`` (``reg_rst_n`` at 16 points 10 ns apart)
+   * - in each cycle of the ADC FIFO crossing
+     - ``reset_sweep/fifo_resets`` (``adc_rst_n`` alone and ``core_rst_n``
+       alone at eight phases of ``adc_clk``, all three together at four)
+
+A core reset is not swept over an event's crossing, because the event toggles
+do not take it.

@@ -89,10 +89,13 @@ while {1} {
 # skew window
 # Every core_clk sink of the block, those inside the partitions too, must arrive within
 # the block's skew limit of every other. The partitions' sinks span their slow view's
-# range from each clock pin. At the top a gated tree hangs below its clock gate, so a
-# gate whose sinks arrive late is moved one buffer up its branch, and a leaf whose
-# sinks arrive early gets delay cells ahead of its driver. Each arrival is the mean of
-# its early and late one at the slow corner, as in the block's skew figure.
+# range from each clock pin. At the top a gated tree hangs below its clock gate and is
+# built apart from the rest, so its sinks come late. A gate whose sinks arrive later
+# than the window allows is moved one buffer up its branch. Each arrival is the mean
+# of its early and late one at the slow corner, as in the block's skew figure. Delay
+# cells ahead of early leaves were tried as well: on the trial of commit 32c141c the
+# 200 that the limit allowed widened the spread instead (2.708 to 3.824 ns against
+# the partitions' 2.805 to 3.332 ns), so there are none.
 proc mean_clock_arrival_at {pin_name} {
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set times {}
@@ -198,45 +201,11 @@ dict for {driver range} [window_arrivals] {
 estimate_parasitics -placement
 puts "skew window: [llength $hoisted] clock gates moved up a buffer"
 
-# early leaves
-set padded 0
-set arrivals [window_arrivals]
-set latest [tcl::mathfunc::max $partition_high {*}[lmap {driver range} $arrivals { lindex $range 1 }]]
-set earliest_allowed [expr {$latest - $skew_window}]
-dict for {driver range} $arrivals {
-  lassign $range low high
-  set short [expr {min($earliest_allowed - $low, $latest - $high)}]
-  if {$short < $balance_step / 2} continue
-  set inst [$block findInst $driver]
-  set box [$inst getBBox]
-  set x [expr {double([$box xMin]) / $dbu}]
-  set y [expr {double([$box yMin]) / $dbu}]
-  while {$short >= $balance_step / 2 && $padded < $skew_window_limit} {
-    set cell [expr {$short > $balance_coarse_step ? $balance_coarse_cell : $balance_cell}]
-    set input [expr {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]] ? "CLK" : "A"}]
-    set driver_input [$inst findITerm $input]
-    set upstream [$driver_input getNet]
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkwindow_$padded]
-    $delay setLocation [expr {round(($x - 2.0) * $dbu)}] [expr {round($y * $dbu)}]
-    $delay setPlacementStatus PLACED
-    set delayed [odb::dbNet_create $block clkwindow_${padded}_out]
-    $delayed setSigType CLOCK
-    $driver_input disconnect
-    [$delay findITerm A] connect $upstream
-    [$delay findITerm X] connect $delayed
-    $driver_input connect $delayed
-    incr padded
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set times [lmap pin [dict get [leaf_groups $delayed] $driver] { mean_clock_arrival_at $pin }]
-    set short [expr {min($earliest_allowed - [tcl::mathfunc::min {*}$times], $latest - [tcl::mathfunc::max {*}$times])}]
-  }
-}
 set arrivals [window_arrivals]
 set top_low [tcl::mathfunc::min {*}[lmap {driver range} $arrivals { lindex $range 0 }]]
 set top_high [tcl::mathfunc::max {*}[lmap {driver range} $arrivals { lindex $range 1 }]]
-puts [format "skew window: partitions %.3f to %.3f ns, top %.3f to %.3f ns, %d delay cells" \
-  $partition_low $partition_high $top_low $top_high $padded]
+puts [format "skew window: partitions %.3f to %.3f ns, top %.3f to %.3f ns" \
+  $partition_low $partition_high $top_low $top_high]
 
 # adc capture balance
 # The capture flops hang on one driver and three leaves, and arrive well ahead of the
