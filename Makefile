@@ -263,3 +263,4 @@ signoff-early: build/tone_channel/4_place.odb build/cotdr/1_synth.v
 
 # hand-off views and the table of size by unit
 include mk/size.mk
+include mk/handoff.mk

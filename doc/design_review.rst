@@ -141,3 +141,109 @@ from the first review of the plan, and DR8 to DR11 from a second one.
        ``SETTINGS_PENDING`` and ``ADC_CLK_MISSING`` status, and the settings
        are sent again after an ADC reset.
      - top testbench run ``settings`` (``adc_clk`` stopped in shot 1)
+
+Drift tracker and plan read retiming
+------------------------------------
+
+The retiming of the drift tracker and of the plan read path was reviewed in
+the same way as the plan. The change computes each conjugate product in two
+cycles, sums the second vectoring iteration of each CORDIC stage for both
+directions from the first iteration's operands, and registers the plan word
+of a register access beside each plan SRAM before it is selected.
+
+No functional fault was found. The combinational part of every CORDIC stage
+(``ITERATION`` 0 to 12) was proved equal to two plain iterations for
+``|x|`` and ``|y|`` below 2^24 (SymbiYosys, smtbmc with z3, stages 2 and 4
+split by the signs of ``y``, the first iteration's ``y`` and ``x``). The
+same check fails without the range limit and with the carry of the low bits
+removed. The largest magnitude that any stage sees is 13,814,027 (``x`` after
+iteration 11, all four inputs at -32768), below 2^24, so the specification's
+bound of 2^25 holds with room. Both products are exact, since neither partial
+product exceeds 2^23 in magnitude. The loop is 17 cycles for one tone and 17
+to 20 for four tones arriving together, as the specification's table gives,
+and ``DRIFT_LATENCY`` reads the same figures. These checks ran outside the
+project's testbench and are not part of it; tests/cordic takes the stage check
+into the landing check by simulation.
+
+The proof covered the first form of the change, whose second iteration used
+plain multi-operand sums. The committed form writes the same sums in
+carry-save steps with one carry chain each, and registers the sign of y three
+more times for its loads. A whole-tracker simulation of the committed form
+against the model matched all 40,750 measurements, with the loop at 17 and 20
+cycles, and tests/cordic checks every committed stage against two plain
+iterations on 60,000 vectors. The proof was not run again on the committed
+form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR12
+     - A trace runs with no register traffic. The 64 ``word_q`` flops beside
+       the plan SRAMs load the SRAM output on every ``core_clk`` edge,
+       although they carry a word only in the cycle after a register
+       access's read. They are the only flops of the change on an ungated
+       clock, against clock gating throughout.
+     - medium
+     - Load ``word_q`` through a ``clock_gate`` enabled in the cycle after
+       the access's read (the ``ACCESS_PLAN_DATA`` state, brought to
+       ``sweep_plan`` as a port).
+     - not yet covered; the plan access cases of the top testbench rerun
+       unchanged, and the workload's activity shows the clock power
+   * - DR13
+     - The drift tracker grows from about 13,700 to 18,300 cells (plus about
+       130 in ``sweep_plan``) in a plain Yosys mapping to the slow library
+       outside the flow. Each CORDIC stage roughly doubles, by 740 to 820
+       cells. The flow's synthesis of the committed form gives 30,361 cells
+       for the top's own logic, over the planned 28,000 (the sign-off bar is
+       1.5 times the plan).
+     - medium
+     - None for size alone. Where a later change allows, keep the
+       two-direction form only in the stages whose paths need it (see DR15).
+     - the flow's synthesis cell count (synth_stat.txt) and sign-off's size
+       check
+   * - DR14
+     - Four tones finish their leak-through windows together and pairs arrive
+       every cycle. The measurement leaves ``drift_meas`` 8 cycles after the
+       first pair past the window enters the partition, and the NCO restart
+       at the settle pair reads the frequency register 2 cycles after that
+       pair enters. The corrected word of the last tone is therefore in place
+       6 cycles early (7 before the change, 3 at the limit of 23). The
+       specification's reason counts only the loop and the pair spacing.
+     - low
+     - The NCO section of the specification now states the margin, counting
+       the partition's 8 cycles before the loop starts and its 2 cycles after
+       the settle pair.
+     - not yet covered; a top testbench case with four tones, a pair in
+       every cycle and ``LEAK_START + 2 * LEAK_HALF`` equal in all channels
+   * - DR15
+     - The speed gain of the two-direction stage is shown only for the first
+       stages. In a plain mapping with OpenSTA at the slow corner, stage 0
+       drops from 12.06 to 6.88 ns, while stage 12 goes from 10.80 to
+       11.16 ns. There the angle path (sign of ``y``, two 16-bit adds, then
+       the select on the sign of the first iteration's ``y``) becomes the
+       longest.
+     - low
+     - Compare every stage's paths before and after in the flow's synthesis
+       and keep the plain form where it is not slower.
+     - the flow's synthesis timing report of ``cordic_stage``, per stage
+   * - DR16
+     - The ADC clock stops while a settings transfer is in its release phase,
+       after the acknowledge has risen and before it falls. The reg domain
+       waits for the acknowledge to fall and never starts another request, so
+       ``ADC_CLK_MISSING`` is never set and ``SETTINGS_PENDING`` stays set.
+       The ``settings`` run of the top testbench met it after the plan read
+       took one more core cycle and moved the refresh transfer's phase.
+     - high
+     - ``reg_port`` counts the release phase as it counts the request phase:
+       an acknowledge that has not fallen 64 ``reg_clk`` cycles after the
+       request was withdrawn sets ``ADC_CLK_MISSING`` and its interrupt, and
+       the bit clears when the acknowledge falls.
+     - top testbench run ``settings`` (``adc_clk`` stopped in shot 1, at the
+       timing of the committed RTL)
+

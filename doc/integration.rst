@@ -186,18 +186,154 @@ one corner.
      - 0.060
      - 0.018
 
-With these margins the block accepts lane data that changes between 0.57 ns
-and 9.75 ns after an ``adc_clk`` rise at the pins, which contains the ADC's
-1.0 to 5.0 ns with 0.43 ns to spare before and 4.75 ns after. The capture
-flops are clocked about 0.8 ns later than the leaves alone would give, so that
-they lie within 0.5 ns of the domain's mean arrival, as the port rules of the
-specification require. The per-lane table is among the tables at the end.
+At its pins the block needs each ADC lane stable from 0.307 ns before to
+0.435 ns after each ``adc_clk`` rise at the ``adc_clk`` pin. Both figures are
+the largest over the 24 lanes and the slow and fast corners, and they contain
+the clock uncertainty of the constraints. The block therefore accepts lane data
+that changes between 0.435 ns and 9.693 ns after a rise, which contains the
+ADC's 1.0 to 5.0 ns with 0.565 ns to spare before and 4.693 ns after. The times
+count from the clock at the pin. The slacks in the lane table also count the
+driving cell that the constraints put on ``adc_clk`` (0.133 ns at the slow
+corner), and are larger on the hold side and smaller on the setup side by that
+delay. The statement table among the tables at the end gives each corner.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the top and of its hardened partition into
+build/handoff, one folder for each level, from the routed databases that the
+build holds. It never rebuilds a level. MANIFEST.txt lists every file with its
+SHA-256 checksum, the commit, the runs and the databases that the files come
+from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Top (``cotdr``)
+     - Partition (``tone_channel``)
+   * - GDS
+     - the top's layout with the partition's own GDS and the SRAMs merged
+     - the partition's layout with its SRAMs
+   * - LEF abstract
+     - pins, obstructions and antenna figures
+     - pins, obstructions and antenna figures
+   * - Liberty, slow, typ and fast
+     - timing model written from the flat design
+     - the timing views that the top is timed with
+   * - Verilog netlist
+     - without and with supply pins
+     - without and with supply pins
+   * - SPEF, slow, typ and fast
+     - the top's own nets
+     - the partition's nets, read once for each instance
+   * - SDC, func and shift
+     - the constraints as the timer resolves them
+     - the constraints as the timer resolves them
+
+The top's netlists instantiate ``tone_channel`` four times, and the chip top
+reads the partition's netlist with them. Fill cells have no signal pin and are
+left out of both netlists.
+
+The SPEF of each corner is the nominal extraction of the routed database with
+its capacitance unit scaled by 1.12 at the slow corner, 1.0 at the typical one
+and 0.88 at the fast one, as sign-off and flat timing read it. Resistance is
+nominal at every corner.
+
+The SDC of each mode is written by the timer after it has read the block's
+constraints with the routed top at both corners. Each clock's port budgets name
+one reference register, the top's own register nearest the mean arrival at the
+slow and the fast corner together. The files need no helper script, and each
+reads into OpenSTA with the hand-off netlists without a message.
+
+The antenna figures of each signal pin come from the routed database. The gate
+and diffusion areas are the sums over every cell, SRAM and partition pin on the
+pin's net inside the block, as their own LEF gives them. The partial metal and
+cut areas are those of the net's routed wire on each layer, with the cell pins'
+own partial areas added. Wire segments are summed as drawn, so the metal at a
+bend counts twice and the figure is slightly high. No cumulative area ratio is
+given.
+
+The top's layout reaches past its outline of 3,342.24 x 2,252.88 um on three
+layers: NWell by 0.24 um and pSD by 0.07 um at the ends of the rows on the west
+and east edges, and the TopMetal1 supply straps by 0.22 um below the south edge,
+where the abstract shows them too. The chip top must keep its own shapes clear
+of these.
+
+Timing views and flat timing
+----------------------------
+
+The top's Liberty is written from the flat design, both levels' netlists with
+their parasitics, one corner a session, from the functional constraints without
+port drivers, so its arcs count from the clocks at the block's pins. The model
+carries no on-chip variation and keeps one clock-to-output delay for each clock
+edge, the latest. The chip top must therefore add its own 5% derate to the
+model's arcs and keep hold margin on the block's outputs. On every port path
+the model asks less than flat timing, by at most the amounts below.
+
+.. list-table:: Top model against flat timing, largest optimism (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - input setup
+     - 0.251
+     - 0.159
+     - 0.109
+   * - input hold
+     - 0.250
+     - 0.159
+     - 0.109
+   * - latest output change
+     - 0.325
+     - 0.203
+     - 0.135
+   * - earliest output change
+     - 0.765
+     - 0.446
+     - 0.271
+
+Without the derate and the port drivers, flat timing gives the model's checks
+within 0.001 ns and its latest output changes within 0.002 ns at the slow
+corner. The earliest output change is the one figure that the model cannot
+give. The worst is ``reg_irq``, which flat timing changes 0.765 ns earlier than
+the model at the slow corner.
+
+The top is timed with the partition's views, as sign-off times it. The views
+are written from the partition's nominal parasitics at every corner and without
+derate, so they are optimistic at the slow corner. On every partition pin of the
+four instances the worst slack with the views is compared with the flat slack.
+
+.. list-table:: Partition views against flat timing, view slack less flat slack (ns)
+   :header-rows: 1
+
+   * - Check
+     - Slow
+     - Fast
+   * - setup
+     - +0.040 to +0.554
+     - -0.078 to +0.214
+   * - hold
+     - -0.326 to +0.091
+     - -0.098 to +0.110
+
+The views are thus up to 0.56 ns optimistic for setup and up to 0.11 ns for
+hold on a boundary path. The margin that covers this is the boundary paths' own
+slack in flat timing, at least 0.463 ns of setup at the slow corner and
+0.124 ns of hold at the fast corner, which flat timing checks at every
+sign-off, so no boundary path is short. These figures are from run top-2 with
+the partition rebuilt with its 0.12 ns repair margin (the combination that the
+build held before the drift tracker changed), and are renewed by
+``make handoff_compare`` after each run.
 
 Source of the figures
 ---------------------
 
 All figures come from flat static timing of the linked netlists in OpenSTA,
-one session for each mode and corner, with the kit's Liberty at
+one session for each mode and corner, with the kit's Liberty (standard cells at
+revision 0.1.4, the release that the flow, the views and sign-off also read) at
 slow_1p08V_125C and fast_1p32V_m40C (SRAMs at fast_1p32V_m55C), propagated
 clocks, 5% derate and the block's constraints. Each level's SPEF is read with
 its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.

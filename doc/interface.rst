@@ -3,8 +3,8 @@ Uxbridge-COTDR interface specification
 
 This document specifies what is seen at the ports of ``cotdr`` and
 ``tone_channel`` and in the register map, fully enough to verify the block
-from. Function and internal timing are in the design specification
-(doc/plan.rst).
+from. Function, internal timing and resets are in the Uxbridge-COTDR
+specification.
 
 Top-level ports
 ---------------
@@ -91,7 +91,8 @@ Top-level ports
      - 32
      - reg_clk
      - north
-     - read data, valid while ``reg_ack`` is 1 for a read
+     - read data, valid while ``reg_ack`` is 1 for a read and unchanged by a
+       write
    * - ``reg_irq``
      - out
      - 1
@@ -151,12 +152,12 @@ block raises ``reg_ack`` (with ``reg_rdata`` for a read), the CPU drops
 ``reg_req``, and the block drops ``reg_ack``. The CPU keeps its outputs stable
 from ``reg_req``'s rise until it sees ``reg_ack``, and raises ``reg_req``
 again only after ``reg_ack`` has fallen. An access to a reg-domain register is
-acknowledged within 3 ``reg_clk`` cycles, or within 5 when it is raised in the
-first two cycles after ``reg_rst_n`` rises, while the reset synchronizer
-releases. An access to a core-domain register
+acknowledged within 3 ``reg_clk`` cycles. An access to a core-domain register
 or to the sweep plan crosses into the core domain and back, and is acknowledged
 within 6 ``reg_clk`` plus 6 ``core_clk`` cycles while the core domain is out
-of reset. A read of an unmapped address returns 0, and a write to one or to a
+of reset. Either limit grows by 2 ``reg_clk`` cycles for an access raised in
+the first two cycles after ``reg_rst_n`` rises, while the reset synchronizer
+releases. A read of an unmapped address returns 0, and a write to one or to a
 read-only register is acknowledged and ignored.
 
 Register map
@@ -368,8 +369,9 @@ estimates and lost-pair count with the acknowledge. The reg domain clears
 ``SETTINGS_PENDING`` when a transfer that began after the last write is
 acknowledged. The resend after a reset does not set it. Status is also refreshed by a transfer started every 256
 ``reg_clk`` cycles while nothing is pending. If an acknowledge has not
-returned 64 ``reg_clk`` cycles after its request, ``ADC_CLK_MISSING`` is set in
-``ADC_STATUS`` and in ``IRQ_STATUS``. The status bit clears when the transfer
+returned 64 ``reg_clk`` cycles after its request, or has not fallen 64 cycles
+after the request was withdrawn, ``ADC_CLK_MISSING`` is set in ``ADC_STATUS``
+and in ``IRQ_STATUS``. The status bit clears when the transfer
 completes. The transfer waits, so settings written while the clock is missing
 take effect when it returns. After an ADC reset ends, or a reg reset, the
 settings are sent again, so the adc domain always converges to the reg
@@ -406,45 +408,147 @@ A trace is ``6 * BINS`` words, 6,144 at 1,024 bins, and ``trace_last`` marks
 its final word. ``TRACE_COUNT`` counts and ``IRQ_STATUS.TRACE_DONE`` flags
 the acceptance of that word.
 
-Where requests meet
--------------------
+Contention
+----------
+
+The table gives the outcome wherever two requests can meet on one register,
+SRAM port, handshake or state, and the run of the top testbench
+(tb/cotdr_tb.sv) that shows it. A run is named as the testbench prints it,
+by test and step (``collisions/plan_race``). Where the order of two requests
+cannot be seen at the ports, the outcome states that the order is free and
+what holds for either order.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 50 20
 
-   * - Requests
+   * - Case
      - Outcome
-   * - register access and sequencer plan read on the same cycle
-     - the sequencer reads first; the register access takes the next free
-       cycle, so a write to the words being read lands after the read
-   * - register write to ``CTRL``, timing registers or ``DRIFT_CFG`` during a
-     trace
-     - ``RUN`` and ``DRIFT_EN`` act at once; timing registers, ``BINS``,
-       ``SHOTS`` and the drift settings are copied at the next trace start
-   * - ``DRIFT_CLEAR`` while a measurement is in the tracker
-     - the clear wins for every correction computed before it; measurements
+     - Run
+   * - register access to ``PLAN`` in the cycle in which the sequencer reads
+       the plan
+     - The sequencer's read wins and the access is granted in the next
+       cycle. The access reads or writes its own word, and the shot gets the
+       words held before the access, so a write to the words being read acts
+       from the next read of that step.
+     - ``collisions/plan_race``
+   * - ``PLAN`` write while a trace runs
+     - A shot's words are those in the SRAM when the sequencer reads them, at
+       the start of the previous shot (before the first shot for shot 0). A
+       write after that read acts from the next read of its step.
+     - ``collisions/plan_in_shot``
+   * - write to ``SHOT_LEN`` to ``DRIFT_CFG`` while a trace runs or starts
+     - The values are copied as a trace starts, so a write after the start
+       acts from the next trace. The order of a write and the start is free,
+       and the trace uses the old or the new value of each register whole.
+     - ``collisions/timing_in_trace``
+   * - ``CTRL`` write while a trace runs
+     - ``RUN`` at 0 lets the trace finish and starts no other. A measurement
+       is used only if ``DRIFT_EN`` is 1 when it reaches the tracker and when
+       it enters the loop filter, so it is used or discarded whole.
+     - ``consistency/consistency`` (``RUN`` cleared in shot 0),
+       ``drift/drift_enable``
+   * - ``DRIFT_CLEAR`` while corrections are computed
+     - The clear wins over every correction computed before it. Measurements
        inside the loop filter or entering it in the same cycle are discarded,
-       and later ones start from cleared integrators
-   * - readout of a trace and the averager of the next trace
-     - never meet: the next trace starts only after the final word of the
-       previous one is accepted
-   * - register read of a counter while it changes
-     - the value before or after the change, never a mix, because the whole
-       word is captured in one core cycle
-   * - ADC settings write while a transfer is in flight
-     - the transfer completes with the old words, ``SETTINGS_PENDING`` stays
-       set, and a new transfer carries the new words
-   * - access cut by ``reg_rst_n``
-     - a write lands whole or not at all; ``reg_ack`` stays low during the
-       reset, and the port accepts a new request in the first ``reg_clk``
-       cycle after the reset ends, once the core side's acknowledge of the cut
-       access has fallen
-   * - access to a core register during ``core_rst_n``
-     - waits, and completes after the core domain leaves reset, against the
-       register's reset value
+       and later ones start from cleared integrators. ``DRIFT_LATENCY``
+       returns to 0.
+     - ``drift/drift_clear_aimed``
+   * - measurements of several tones in the same cycle
+     - The tracker serves the lowest tone first, one per cycle, and loses
+       none. Each loop ends within 23 ``core_clk`` cycles.
+     - ``workload/workload``, ``drift/drift_loop``
+   * - read of ``PAIR_COUNT``, ``TRACE_COUNT`` or ``VOID_COUNT`` while it
+       changes
+     - The value before or after the change, never a mix, because the word
+       is taken in one ``core_clk`` cycle.
+     - ``collisions/counter_read``
+   * - ``ADC_GAIN_X``, ``ADC_GAIN_Y`` or ``ADC_DC_CTRL`` written while a
+       settings transfer is in flight, or in the cycle in which one starts
+     - The transfer carries the words held at its start, ``SETTINGS_PENDING``
+       stays set and the next transfer carries the new words.
+       ``SETTINGS_PENDING`` reads 0 only once the adc domain holds every word
+       written before.
+     - ``settings/settings_race``
+   * - ADC settings written while ``adc_clk`` is stopped
+     - The transfer waits, ``ADC_CLK_MISSING`` is set as given under ADC
+       settings and status, and the words take effect when the clock
+       returns.
+     - ``settings/adc_clock_stopped`` (acknowledge stuck high),
+       ``settings/settings_race`` (acknowledge stuck low)
+   * - ``IRQ_STATUS`` clear in the cycle in which an event of the same bit
+       arrives
+     - The event wins, so the bit stays set and ``reg_irq`` follows it. A
+       clear in a later cycle clears it.
+     - ``reset_adc/irq_clear_race``
+   * - readout of a trace and the next trace
+     - They never meet. The next trace starts only after the final word of
+       the previous one is accepted, so no bin is read while it is written.
+       ``trace_ready`` may stay low for any time.
+     - ``stall/readout_stall``
+   * - pair written into a full ADC FIFO
+     - The pair is dropped and counted in ``PAIRS_LOST``, and the trace in
+       progress is voided.
+     - ``reset_adc/pairs_lost``
    * - void during a shot
-     - the trace restarts from its first shot; a void before the trace's
-       first pair only sets ``SHOT_VOID``
+     - The trace restarts from its first shot, ``VOID_COUNT`` counts it and
+       ``SHOT_VOID`` is set.
+     - ``reset_adc/adc_void_in_shot``, ``reset_sweep/fifo_resets``
+   * - void between traces, while a started trace waits for its first pair,
+       or during the readout
+     - Only ``SHOT_VOID`` is set. A waiting trace starts with the first pair
+       after the void, and a readout completes unchanged.
+     - ``reset_adc/void_states``, ``reset_adc/irq_clear_race``
+   * - void as the last shot's bins complete
+     - The order is free. The trace either restarts or is streamed with only
+       ``SHOT_VOID`` set, and no voided shot reaches a streamed bin.
+     - ``reset_adc/adc_void_in_shot``, ``reset_adc/void_states``
+   * - access cut by ``reg_rst_n``
+     - A write lands whole or not at all. ``reg_ack`` stays low during the
+       reset, and the port accepts a new request in the first ``reg_clk``
+       cycle after the reset ends, once the core side's acknowledge of the
+       cut access has fallen.
+     - ``reset_sweep/reg_cut``
+   * - ``PLAN`` or core register write cut by ``core_rst_n``
+     - The write lands whole or not at all, and a plan write changes no other
+       word. Core registers return to their reset values.
+     - ``reset_sweep/core_cut``
+   * - access to a core register during ``core_rst_n``
+     - The access waits and completes after the core domain leaves reset,
+       against the register's reset value.
+     - ``reset_core/core_held_access``
+   * - settings transfer cut by ``adc_rst_n`` or by ``reg_rst_n``
+     - The transfer ends cleanly and the reg domain's copies are sent again,
+       so the adc domain holds them (the defaults after a reg reset).
+       ``SETTINGS_PENDING`` and ``ADC_CLK_MISSING`` end at 0.
+     - ``reset_sweep/adc_cut``, ``reset_sweep/reg_cut_settings``
+   * - event on its way to ``IRQ_STATUS`` when ``reg_rst_n`` asserts
+     - The order is free. The event is flagged after the reset or dropped,
+       an event flagged before the reset is cleared by it, and the reset
+       raises none of its own.
+     - ``reset_sweep/event_cut``
+   * - ``core_rst_n`` during a trace or its readout
+     - The trace is dropped, ``trace_valid`` falls and ``RUN`` returns to 0.
+       The plan and the settings in the reg domain are kept.
+     - ``reset_core/core_mid_shot``, ``reset_core/core_readout_cut``
+   * - ``adc_rst_n`` or ``core_rst_n`` at any point of a pair's FIFO crossing
+     - Both pointers are held until both domains are out of reset. No stale
+       pair is read and none is lost after it, and an ADC reset voids the
+       trace in progress.
+     - ``reset_sweep/fifo_resets``
+   * - access raised in the first ``reg_clk`` cycle after ``reg_rst_n`` rises
+     - It waits for the port's reset synchronizer and is acknowledged within
+       the limits given under Register port.
+     - ``reset_reg/reg_mid_shot``, ``reset_reg/reg_first_write``
+   * - access raised in the first ``reg_clk`` cycle after ``core_rst_n``
+       rises
+     - It completes against the reset values and a write lands.
+     - ``reset_core/core_mid_shot``, ``reset_core/core_held_access``
+   * - ADC settings written in the first ``reg_clk`` cycle after
+       ``adc_rst_n`` rises
+     - The words reach the adc domain with the resend or with the transfer
+       that follows it, and ``SETTINGS_PENDING`` clears after that.
+     - ``reset_adc/adc_release_access``
 
 Partition ports
 ---------------

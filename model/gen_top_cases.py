@@ -242,6 +242,14 @@ def consistency(fir_taps):
         result = run_trace(model, case, settings, plan, [(0, AdcSettings())])
         assert len(set(tuple(b) for b in result.bins)) == 1
         case.add_trace(settings, result, True, segment)
+
+    # one short shot without drift, for the ADC resets swept over the FIFO crossing, which restart it
+    short = base_settings(fir_taps, 2, 1, step_first=0, step_count=2, drift_shift=2, drift_pol=1, kp_shift=10,
+                          ki_shift=8)
+    segment = case.segment(setup_writes(short, plan, AdcSettings(), True))
+    model.tracker.clear()
+    result = run_trace(model, case, short, plan, [(0, AdcSettings())], drift_enable=False)
+    case.add_trace(short, result, False, segment)
     return case
 
 
@@ -281,6 +289,17 @@ def drift(fir_taps):
     fourth = case.segment(setup_writes(settings, plan, adc, True))
     result = run_trace(model, case, settings, plan, [(0, adc)], drift_enable=[True, False, False])
     case.add_trace(settings, result, True, fourth)
+
+    # the same pair of outcomes from cleared integrators, so that the clear can be aimed again
+    aimed = replace(swept, shots=2)
+    fifth = case.segment(setup_writes(aimed, plan, adc, True))
+    model.tracker.clear()
+    before = run_trace(model, case, aimed, plan, [(0, adc)], clears={1: "before"})
+    model.tracker.clear()
+    after = run_trace(model, case, aimed, plan, [(0, adc)], clears={1: "after"})
+    assert before.corr != after.corr
+    index = case.add_trace(aimed, before, True, fifth, alternative=len(case.traces) + 1)
+    case.add_trace(aimed, after, True, fifth, alternative=index)
     return case
 
 
@@ -382,6 +401,16 @@ def plan_case(fir_taps):
     later[10] = plan_for_shot(3, 10)
     result = run_trace(model, case, changed, later, [(0, AdcSettings())])
     case.add_trace(changed, result, True, 2)
+
+    # many short shots, for plan accesses aimed at the sequencer's reads; an odd SHOT_LEN moves each read
+    # against reg_clk, so that more of them can be met
+    race = base_settings(fir_taps, 2, 20, step_first=10, step_count=2, drift_shift=2, kp_shift=11, ki_shift=9,
+                         extra_len=13)
+    race_plan = plan_table([10, 11])
+    segment = case.segment(setup_writes(race, race_plan, AdcSettings(), True))
+    model.tracker.clear()
+    result = run_trace(model, case, race, race_plan, [(0, AdcSettings())])
+    case.add_trace(race, result, True, segment)
     return case
 
 
@@ -398,6 +427,13 @@ def void_case(fir_taps):
     result = run_trace(model, case, settings, plan, [(0, adc)], drift_enable=False)
     assert result.corr == [0, 0, 0, 0]
     case.add_trace(settings, result, False, segment)
+
+    # gains written in the first reg_clk cycle after the ADC reset ends
+    landing = AdcSettings(0x4800, 0x3C00, 10)
+    segment = case.segment(setup_writes(settings, plan, None, True))
+    case.segment(adc_writes(landing))
+    result = run_trace(model, case, settings, plan, [(0, landing)])
+    case.add_trace(settings, result, True, segment)
     return case
 
 

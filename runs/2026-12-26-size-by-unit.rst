@@ -21,7 +21,7 @@ records instead (26,631 and 31,005 cells). The RTL was read at HEAD (0469bc0),
 since the checkout's drift tracker RTL was being edited. rtl/ has not changed in
 git since the RTL freeze (737f9df), so this is the RTL of both runs.
 
-mk/size.mk is not yet included by the Makefile, so it was given to make directly::
+mk/size.mk was not yet included by the Makefile, so it was given to make directly::
 
    make -f Makefile -f mk/size.mk size SIZE_BUILD=build/size-snapshot SIZE_RTL=HEAD
 

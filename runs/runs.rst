@@ -171,6 +171,10 @@ Records
   and repair changes, signed off.
 * 2026-12-26-top-2.rst: the top rebuilt on the signed-off partition, with the
   faults of top-1 mended.
+* 2026-12-26-size-by-unit.rst: cells and area of every unit at both levels,
+  beside an estimate from its widths.
+* 2026-12-26-rebuild-by-content.rst: stages rerun by the content of their
+  inputs, shown on the partition.
 
 RTL freeze
 ----------

@@ -132,14 +132,20 @@ module cotdr_tb;
   // errors
   int errors = 0;
   string test_name;
+  string step_name = "";
 
   function automatic void fail(string message);
     errors++;
-    $display("ERROR %0.3f ns [%s] %s", $realtime, test_name, message);
+    $display("ERROR %0.3f ns [%s%s] %s", $realtime, test_name, step_name == "" ? "" : {"/", step_name}, message);
     if (errors >= 40) begin
       $display("BENCH FAIL");
       $finish;
     end
+  endfunction
+
+  function automatic void begin_step(string name);
+    step_name = name;
+    $display("step %s", name);
   endfunction
 
   // case data
@@ -378,6 +384,18 @@ module cotdr_tb;
   end
 
   int reg_reset_cycles = 0;
+
+  // reg_clk edges since the reg reset ended, and rises of the interrupt line
+  int reg_edges = 0;
+  realtime reg_rise_time = 0;
+  int irq_rises = 0;
+
+  always @(posedge reg_clk) begin
+    reg_edges = reg_rst_n === 1'b1 ? reg_edges + 1 : 0;
+    reg_rise_time = $realtime;
+  end
+
+  always @(posedge reg_irq) irq_rises++;
 
   always @(posedge reg_clk) begin
     reg_reset_cycles = reg_rst_n === 1'b0 ? reg_reset_cycles + 1 : 0;
@@ -619,7 +637,7 @@ module cotdr_tb;
   int current_trace = 0;
 
   // a trace that starts with the first pair after an ADC reset
-  task automatic start_trace(int trace, bit keep_running = 1'b0);
+  task automatic start_trace(int trace, bit keep_running = 1'b0, int release_segment = -1);
     wait_idle();
     @(posedge adc_clk);
     #2.0;
@@ -633,6 +651,7 @@ module cotdr_tb;
     trace_rise_base = probe_rises;
     trace_received_base = traces_received;
     release_adc_reset();
+    if (release_segment >= 0) run_segment(release_segment);
     if (!keep_running) begin
       wait_rises(trace_rise_base + 1, 20_000.0);
       if (probe_rises == trace_rise_base) fail("no probe_trigger after the trace start");
@@ -735,6 +754,8 @@ module cotdr_tb;
     return 1'b1;
   endfunction
 
+  int clear_split = -1;
+
   // DRIFT_CLEAR against a measurement in flight: the tracker serves the lowest tone first, so the
   // tones whose correction was computed before the clear (cleared) lie below those computed after it
   task automatic check_split(int first, int computed_after, int computed_before, logic [31:0] corr [4]);
@@ -754,6 +775,7 @@ module cotdr_tb;
       if (after_clear[t] && !before_clear[t] && lowest_kept == 4) lowest_kept = t;
     end
     if (highest_cleared > lowest_kept) fail("DRIFT_CLEAR cleared a higher tone but not a lower one");
+    clear_split = highest_cleared;
     $display("trace %0d: clear landed after tone %0d and before tone %0d", computed_after, highest_cleared,
              lowest_kept);
     if (errors > 0) begin
@@ -910,6 +932,7 @@ module cotdr_tb;
     int latency;
     real rate;
     setup_case("workload");
+    begin_step("workload");
     ready_mode = 1;
     ready_percent = 70;
     start_trace(0);
@@ -942,6 +965,7 @@ module cotdr_tb;
     int first;
     int per_tone;
     setup_case("consistency");
+    begin_step("consistency");
     ready_mode = 1;
     ready_percent = 50;
     start_trace(0);
@@ -968,9 +992,11 @@ module cotdr_tb;
   task automatic test_drift();
     logic [31:0] corr [4];
     int latency;
+    int offset;
     setup_case("drift");
     ready_mode = 1;
     ready_percent = 80;
+    begin_step("drift_loop");
     start_trace(0);
     wait_trace_done();
     check_trace(0);
@@ -978,12 +1004,14 @@ module cotdr_tb;
     $display("drift loop %0d cycles", latency);
 
     // measurements discarded while DRIFT_EN is 0
+    begin_step("drift_disabled");
     start_trace(1);
     wait_trace_done();
     check_trace(1);
     expect_reg(DRIFT_LATENCY, latency);
 
     // a clear that lands about when shot 1's correction leaves the filter
+    begin_step("drift_clear");
     start_trace(2);
     wait_sample(shot_len_of(2) + leak_end_of(2) + 14);
     write_reg(DRIFT_CLEAR, 32'h1);
@@ -998,11 +1026,27 @@ module cotdr_tb;
     expect_reg(DRIFT_LATENCY, 32'd0);
 
     // DRIFT_EN acts at once, here before shot 1's window
+    begin_step("drift_enable");
     start_trace(4);
     wait_sample(shot_len_of(4) + 20);
     write_reg(CTRL, 32'h0);
     wait_trace_done();
     check_trace(4);
+
+    // Clears moved towards shot 1's corrections until one clears tones 0 to 2 and spares tone 3. The
+    // clear then meets tone 2 entering the loop filter, tone 1 inside it and tone 0 leaving it.
+    begin_step("drift_clear_aimed");
+    offset = 16;
+    clear_split = -1;
+    for (int attempt = 0; attempt < 20 && clear_split != 2; attempt++) begin
+      start_trace(5);
+      wait_sample(shot_len_of(5) + leak_end_of(5) + offset);
+      write_reg(DRIFT_CLEAR, 32'h1);
+      wait_trace_done();
+      check_trace(5);
+      offset += clear_split < 2 ? 1 : -1;
+    end
+    if (clear_split != 2) fail("no DRIFT_CLEAR met tones 0 to 2 in the loop filter");
   endtask
 
   logic [31:0] held_value;
@@ -1014,6 +1058,7 @@ module cotdr_tb;
     start_trace(0, 1'b1);
 
     // shortest core reset in mid-shot, then an access in the first reg_clk cycle after it
+    begin_step("core_mid_shot");
     wait_sample(shot_len_of(0) + 300);
     pulse_core_reset(8);
     expect_reg(SHOT_LEN, 32'd67584);
@@ -1030,6 +1075,7 @@ module cotdr_tb;
     expect_reg(STATUS, 32'h0);
 
     // an access during the core reset waits for its end and sees the reset value
+    begin_step("core_held_access");
     write_reg(SHOT_LEN, 32'd1234);
     core_rst_n = 1'b0;
     repeat (3) @(posedge core_clk);
@@ -1044,7 +1090,24 @@ module cotdr_tb;
     if (held_value != 32'd67584) fail($sformatf("read during the core reset gave 0x%08h", held_value));
     if (last_ack_time < held_release) fail("register access acknowledged during the core reset");
 
+    // writes raised during the core reset and in the first reg_clk cycle after it land after it
+    core_rst_n = 1'b0;
+    repeat (3) @(posedge core_clk);
+    fork
+      write_reg(LEAK_START, 32'd300);
+      begin
+        repeat (40) @(posedge core_clk);
+        core_rst_n = 1'b1;
+      end
+    join
+    expect_reg(LEAK_START, 32'd300);
+    pulse_core_reset(8);
+    write_reg(PULSE_LEN, 32'd99);
+    expect_reg(PULSE_LEN, 32'd99);
+    expect_reg(LEAK_START, 32'd128);
+
     // readout cut by a core reset
+    begin_step("core_readout_cut");
     ready_mode = 2;
     start_trace(0, 1'b1);
     wait_offered(200_000.0);
@@ -1070,6 +1133,7 @@ module cotdr_tb;
     ready_percent = 60;
 
     // shortest ADC reset in shot 1 restarts the trace from its first shot
+    begin_step("adc_void_in_shot");
     start_trace(0);
     wait_sample(shot_len_of(0) + 400);
     pulse_adc_reset();
@@ -1091,6 +1155,7 @@ module cotdr_tb;
     expect_reg(VOID_COUNT, 32'd2);
 
     // pairs lost at a full FIFO, seen through the periodic status transfer
+    begin_step("pairs_lost");
     start_trace(0);
     wait_sample(shot_len_of(0) + 200);
     core_period = 16.0;
@@ -1112,6 +1177,17 @@ module cotdr_tb;
     expect_reg(VOID_COUNT, voids + 1);
     #(12_000.0);
     expect_reg(PAIRS_LOST, 32'd0);
+    write_reg(IRQ_STATUS, 32'hF);
+
+    void_states(0);
+    irq_clear_race();
+
+    // gains written from the first reg_clk cycle after the ADC reset ends
+    begin_step("adc_release_access");
+    start_trace(1, 1'b0, trace_field(1, 11) + 1);
+    wait_settings();
+    wait_trace_done();
+    check_trace(1);
   endtask
 
   task automatic test_reset_reg();
@@ -1120,6 +1196,7 @@ module cotdr_tb;
     start_trace(2);
 
     // shortest reg reset early in shot 1, whose resent defaults land before the window
+    begin_step("reg_mid_shot");
     wait_sample(shot_len_of(2) + 5);
     pulse_reg_reset(4);
     expect_reg(IRQ_ENABLE, 32'h0);
@@ -1130,6 +1207,15 @@ module cotdr_tb;
     wait_trace_done();
     check_trace(2);
     check_irq(4'b0001);
+
+    // writes in the first reg_clk cycle after the reset, to the reg and to the core domain
+    begin_step("reg_first_write");
+    pulse_reg_reset(4);
+    write_reg(IRQ_ENABLE, 32'h5);
+    expect_reg(IRQ_ENABLE, 32'h5);
+    pulse_reg_reset(4);
+    write_reg(STEP_FIRST, 32'd77);
+    expect_reg(STEP_FIRST, 32'd77);
   endtask
 
   task automatic test_reset_sweep();
@@ -1142,6 +1228,7 @@ module cotdr_tb;
     setup_case("consistency");
 
     // random start: register contents, plan words and traffic
+    begin_step("random_start");
     for (int i = 0; i < 24; i++) begin
       write_reg(PLAN + 16'($urandom_range(1023)), $urandom);
     end
@@ -1160,6 +1247,7 @@ module cotdr_tb;
     #(4_000.0 + $urandom_range(8000));
 
     // reg reset at each point of a write that crosses into the core domain
+    begin_step("reg_cut");
     for (int i = 0; i < 48; i++) begin
       offset = 0.5 + 4.1 * i;
       read_reg(SHOT_LEN, old_value);
@@ -1177,6 +1265,7 @@ module cotdr_tb;
     end
 
     // core reset at each point of a plan write and of a core register write
+    begin_step("core_cut");
     for (int i = 0; i < 32; i++) begin
       offset = 0.5 + 5.3 * i;
       address = PLAN + 16'($urandom_range(1023));
@@ -1205,6 +1294,7 @@ module cotdr_tb;
     end
 
     // ADC reset at each point of a settings transfer
+    begin_step("adc_cut");
     for (int i = 0; i < 16; i++) begin
       cut_address = ADC_GAIN_Y;
       cut_data = $urandom;
@@ -1215,7 +1305,12 @@ module cotdr_tb;
       expect_reg(ADC_STATUS, 32'h0, 32'h7);
     end
 
+    reg_cut_settings();
+    event_cut();
+    fifo_resets(2);
+
     // all three together at their shortest
+    begin_step("all_together");
     fork
       pulse_core_reset(8);
       pulse_reg_reset(4);
@@ -1276,11 +1371,13 @@ module cotdr_tb;
     write_reg(IRQ_ENABLE, 32'h4);
     ready_mode = 1;
     ready_percent = 90;
+    begin_step("settings_in_traffic");
     start_trace(0);
     wait_sample(200);
     dc_check(ADC_GAIN_X, program_value(0, ADC_GAIN_X));
 
     // adc_clk stopped in shot 1
+    begin_step("adc_clock_stopped");
     wait_sample(shot_len_of(0) + 8);
     adc_clock_on = 1'b0;
     #(100.0);
@@ -1301,6 +1398,7 @@ module cotdr_tb;
     dc_check(ADC_GAIN_Y, program_value(1, ADC_GAIN_Y));
 
     // new gains in mid-traffic, one of them saturating
+    begin_step("settings_in_traffic");
     wait_sample(2 * shot_len_of(0) + 4);
     run_segment(2);
     wait_sample(2 * shot_len_of(0) + 400);
@@ -1320,6 +1418,7 @@ module cotdr_tb;
     expect_reg(VOID_COUNT, 32'h0);
 
     // while nothing is pending, status transfers come every 256 reg_clk cycles
+    begin_step("status_refresh");
     read_reg(ADC_DC_X, previous);
     started = $realtime;
     changes = 0;
@@ -1331,11 +1430,14 @@ module cotdr_tb;
     if (changes < 2 || changes > 3) fail($sformatf("ADC_DC_X changed %0d times in 600 reg_clk cycles", changes));
 
     // settings written in mid-traffic are sent again after the next ADC reset
+    begin_step("settings_resent");
     run_segment(3);
     wait_settings();
     start_trace(1);
     wait_trace_done();
     check_trace(1);
+
+    settings_race();
   endtask
 
   task automatic hammer_plan(int first, int last);
@@ -1362,11 +1464,13 @@ module cotdr_tb;
     start_trace(0, 1'b1);
 
     // plan words written after the sequencer read them for the next shot
+    begin_step("plan_in_shot");
     wait_sample(300);
     run_segment(1);
     hammer_plan(length - 60, length + 40);
 
     // timing registers in mid-trace take effect with the next trace
+    begin_step("timing_in_trace");
     wait_sample(length + 300);
     run_segment(2);
     for (int i = segment_start[2]; i < segment_start[3] - 1; i++) begin
@@ -1375,6 +1479,7 @@ module cotdr_tb;
     hammer_plan(2 * length - 60, 2 * length + 40);
 
     // counter reads while it changes
+    begin_step("counter_read");
     read_reg(PAIR_COUNT, previous);
     previous_time = last_ack_time;
     for (int i = 0; i < 8; i++) begin
@@ -1389,10 +1494,13 @@ module cotdr_tb;
     check_trace(0);
     expect_reg(TRACE_COUNT, 32'd1);
 
+    begin_step("timing_in_trace");
     start_trace(1);
     wait_trace_done();
     check_trace(1);
     expect_reg(TRACE_COUNT, 32'd2);
+
+    plan_race(2);
   endtask
 
   task automatic test_stall();
@@ -1401,10 +1509,12 @@ module cotdr_tb;
     int rises;
     realtime finished;
     setup_case("consistency");
+    begin_step("register_map");
     check_register_map();
     write_reg(IRQ_ENABLE, 32'h1);
 
     // the readout waits on trace_ready, and the next trace waits on the readout
+    begin_step("readout_stall");
     ready_mode = 2;
     start_trace(0, 1'b1);
     wait_offered(200_000.0);
@@ -1433,6 +1543,310 @@ module cotdr_tb;
     wait_trace_done();
     wait_idle();
     expect_reg(TRACE_COUNT, 32'd2);
+  endtask
+
+  // the status of a transfer shows zero DC estimates once DC shift 0 has reached the adc domain
+  task automatic expect_dc_cleared();
+    wait_settings();
+    refresh_adc_status();
+    expect_reg(ADC_DC_X, 32'h0);
+    expect_reg(ADC_DC_Y, 32'h0);
+  endtask
+
+  // pairs read since a core reset against the samples since it ended: none stale, none lost
+  task automatic check_pair_flow(int released_rises);
+    logic [31:0] first;
+    logic [31:0] second;
+    int first_rises;
+    int second_rises;
+    read_reg(PAIR_COUNT, first);
+    first_rises = adc_rises - released_rises;
+    #(2_000.0);
+    read_reg(PAIR_COUNT, second);
+    second_rises = adc_rises - released_rises;
+    if (int'(first) > first_rises - 2) begin
+      fail($sformatf("PAIR_COUNT %0d only %0d adc_clk rises after the reset", first, first_rises));
+    end
+    if (second_rises - int'(second) > first_rises - int'(first) + 3 ||
+        second_rises - int'(second) < first_rises - int'(first) - 3) begin
+      fail($sformatf("PAIR_COUNT went from %0d to %0d over %0d samples", first, second, second_rises - first_rises));
+    end
+  endtask
+
+  // The sequencer reads the plan on the core_clk edge on which probe_trigger rises. A plan access raised
+  // after reg_clk edge R reaches the SRAM about four core_clk cycles after R + 2 reg_clk periods, so each
+  // access is raised from the reg_clk edge that brings it nearest the next shot's read.
+  task automatic plan_race(int trace);
+    realtime predicted;
+    realtime aim;
+    realtime launch;
+    logic [15:0] address;
+    logic [31:0] value;
+    begin_step("plan_race");
+    start_trace(trace);
+    for (int shot = 1; shot < shots_of(trace); shot++) begin
+      wait_rises(trace_rise_base + shot, 20_000.0);
+      predicted = rise_time[(trace_rise_base + shot - 1) % 1024] + shot_len_of(trace) * ADC_PERIOD;
+      aim = predicted - 4.25 * core_period - 2.0 * REG_PERIOD;
+      launch = reg_rise_time + REG_PERIOD * $floor((aim - reg_rise_time) / REG_PERIOD + 0.5);
+      if (launch < $realtime + 2.0) begin
+        fail($sformatf("shot %0d: too late to aim at its plan read", shot));
+        continue;
+      end
+      #(launch - 2.0 - $realtime);
+      address = PLAN + 16'(4 * 200 + shot % 4);
+      value = $urandom;
+      write_reg(address, value);
+      expect_reg(address, value);
+    end
+    wait_trace_done();
+    check_trace(trace);
+  endtask
+
+  // SETTINGS_PENDING clears only once the adc domain holds every word written before
+  task automatic settings_race();
+    logic [31:0] gain;
+    int target;
+    begin_step("settings_race");
+
+    // written while a transfer waits for the acknowledge of a stopped adc_clk
+    write_reg(IRQ_STATUS, 32'hF);
+    write_reg(ADC_DC_CTRL, 32'd10);
+    wait_settings();
+    read_reg(ADC_GAIN_X, gain);
+    #(300.0);
+    adc_clock_on = 1'b0;
+    #(50.0);
+    write_reg(ADC_GAIN_X, gain);
+    write_reg(ADC_DC_CTRL, 32'h0);
+    expect_reg(ADC_STATUS, 32'h1, 32'h3);
+    repeat (70) @(posedge reg_clk);
+    expect_reg(ADC_STATUS, 32'h3, 32'h3);
+    check_irq(4'b0100);
+    adc_clock_on = 1'b1;
+    expect_dc_cleared();
+    expect_reg(ADC_STATUS, 32'h0, 32'h3);
+    write_reg(IRQ_STATUS, 32'h4);
+
+    // Written in the cycle in which a status refresh starts. The refresh starts after reg_clk edge
+    // 258 + 256 n counted from the reg reset, and a write raised after edge R acts after edge R + 2.
+    for (int delta = -3; delta <= 3; delta++) begin
+      write_reg(ADC_DC_CTRL, 32'd10);
+      wait_settings();
+      target = 256 * ((reg_edges + 38) / 256 + 1) + 2;
+      wait (reg_edges == target - 2 + delta);
+      #1.0;
+      write_reg(ADC_DC_CTRL, 32'h0);
+      expect_dc_cleared();
+    end
+    write_reg(ADC_DC_CTRL, 32'd10);
+    wait_settings();
+  endtask
+
+  // clears of SHOT_VOID raised across the arrival of a void between traces: a void is never lost
+  task automatic irq_clear_race();
+    logic [31:0] status;
+    logic [31:0] voids;
+    int rises;
+    int flagged;
+    begin_step("irq_clear_race");
+    read_reg(VOID_COUNT, voids);
+    write_reg(IRQ_ENABLE, 32'h2);
+    flagged = 0;
+    for (int i = 0; i < 40; i++) begin
+      write_reg(IRQ_STATUS, 32'hF);
+      check_irq(4'b0000);
+      rises = irq_rises;
+      @(posedge adc_clk);
+      #1.0;
+      fork
+        begin
+          adc_rst_n = 1'b0;
+          repeat (4) @(posedge adc_clk);
+          release_adc_reset();
+        end
+        begin
+          #(2.5 * i);
+          write_reg(IRQ_STATUS, 32'h2);
+        end
+      join
+      #(300.0);
+      read_reg(IRQ_STATUS, status);
+      if (status[1]) begin
+        flagged++;
+      end else if (irq_rises == rises) begin
+        fail($sformatf("SHOT_VOID lost to a clear raised %0.1f ns after the ADC reset", 2.5 * i));
+      end
+    end
+    $display("%0d of 40 voids flagged after their clear", flagged);
+    if (flagged == 0 || flagged == 40) fail("the clears did not straddle the voids");
+    expect_reg(VOID_COUNT, voids);
+    write_reg(IRQ_STATUS, 32'hF);
+    write_reg(IRQ_ENABLE, 32'hF);
+  endtask
+
+  // voids that only set SHOT_VOID: during the readout, and while a started trace waits for its first pair
+  task automatic void_states(int trace);
+    logic [31:0] voids;
+    int rises;
+    begin_step("void_states");
+    ready_mode = 2;
+    start_trace(trace);
+    wait_offered(200_000.0);
+    read_reg(VOID_COUNT, voids);
+    write_reg(IRQ_STATUS, 32'hF);
+    pulse_adc_reset();
+    #(1_000.0);
+    expect_reg(STATUS, 32'h2);
+    ready_mode = 1;
+    wait_trace_done();
+    check_trace(trace, 1'b0);
+    expect_reg(VOID_COUNT, voids);
+    check_irq(4'b0011);
+    write_reg(IRQ_STATUS, 32'hF);
+
+    wait_idle();
+    run_segment(trace_field(trace, 11));
+    adc_clock_on = 1'b0;
+    #(100.0);
+    rises = probe_rises;
+    write_reg(CTRL, {30'd0, trace_field(trace, 9) != 0, 1'b1});
+    expect_reg(STATUS, 32'h1);
+    adc_rst_n = 1'b0;
+    #(300.0);
+    expect_reg(STATUS, 32'h1);
+    check_irq(4'b0010);
+    if (probe_rises != rises) fail("a shot started without pairs");
+    write_reg(IRQ_STATUS, 32'hF);
+    adc_clock_on = 1'b1;
+    repeat (4) @(posedge adc_clk);
+    expect_words = 6 * bins_of(trace);
+    trace_rise_base = probe_rises;
+    trace_received_base = traces_received;
+    release_adc_reset();
+    wait_rises(trace_rise_base + 1, 20_000.0);
+    write_reg(CTRL, {30'd0, trace_field(trace, 9) != 0, 1'b0});
+    wait_trace_done();
+    check_trace(trace);
+    expect_reg(VOID_COUNT, voids);
+    check_irq(4'b0001);
+    write_reg(IRQ_STATUS, 32'hF);
+  endtask
+
+  // reg reset at each point of a settings transfer: the adc domain returns to the reg domain's defaults
+  task automatic reg_cut_settings();
+    logic [31:0] value;
+    begin_step("reg_cut_settings");
+    for (int i = 0; i < 16; i++) begin
+      write_reg(ADC_DC_CTRL, 32'h0);
+      expect_dc_cleared();
+      cut_address = ADC_DC_CTRL;
+      cut_data = 32'h0;
+      cut_offset = 0.5 + 11.3 * i;
+      cut_reset = 0;
+      cut_access();
+      expect_reg(ADC_DC_CTRL, 32'd10);
+      wait_settings();
+      refresh_adc_status();
+      read_reg(ADC_DC_X, value);
+      if (value == 0) fail($sformatf("DC shift 0 kept in the adc domain after a reg reset at %0.1f ns", cut_offset));
+      expect_reg(ADC_STATUS, 32'h0, 32'h7);
+    end
+  endtask
+
+  // reg reset at each point of a void's way to IRQ_STATUS
+  task automatic event_cut();
+    logic [31:0] status;
+    begin_step("event_cut");
+    for (int i = 0; i < 16; i++) begin
+      // a reg reset alone raises no event, whatever state the event toggles hold
+      pulse_reg_reset(4);
+      #(300.0);
+      check_irq(4'b0000);
+
+      @(posedge adc_clk);
+      #1.0;
+      fork
+        begin
+          adc_rst_n = 1'b0;
+          repeat (4) @(posedge adc_clk);
+          release_adc_reset();
+        end
+        begin
+          #(10.0 * i);
+          pulse_reg_reset(4);
+        end
+      join
+      #(300.0);
+
+      // a void reaches IRQ_STATUS about 100 ns after the ADC reset, so from 130 ns on the reg reset follows it
+      read_reg(IRQ_STATUS, status);
+      if (i >= 13 && status[1]) fail($sformatf("SHOT_VOID kept through a reg reset %0.1f ns after the void", 10.0 * i));
+      pulse_reg_reset(4);
+      #(300.0);
+      check_irq(4'b0000);
+      pulse_adc_reset();
+      #(300.0);
+      check_irq(4'b0010);
+      write_reg(IRQ_STATUS, 32'hF);
+    end
+  endtask
+
+  // resets at each phase of the FIFO crossing: the ADC reset alone restarts the trace, which
+  // must match, and after a core reset the pairs flow again with none stale and none lost
+  task automatic fifo_resets(int trace);
+    logic [31:0] voids;
+    logic [31:0] status;
+    int released;
+    begin_step("fifo_resets");
+    write_reg(CTRL, 32'h0);
+    start_trace(trace, 1'b1);
+    wait_rises(trace_rise_base + 1, 20_000.0);
+    for (int i = 0; i < 8; i++) begin
+      #(1_000.0);
+      read_reg(VOID_COUNT, voids);
+      @(posedge adc_clk);
+      #(0.6 + 1.2 * i);
+      adc_rst_n = 1'b0;
+      repeat (4) @(posedge adc_clk);
+      trace_rise_base = probe_rises;
+      trace_received_base = traces_received;
+      release_adc_reset();
+      wait_trace_done();
+      wait_rises(probe_rises + 1, 20_000.0);
+      check_trace(trace);
+      expect_reg(VOID_COUNT, voids + 1);
+      read_reg(IRQ_STATUS, status);
+      if (!status[1]) fail("SHOT_VOID not set by the ADC reset");
+      write_reg(IRQ_STATUS, 32'h2);
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      @(posedge adc_clk);
+      #(0.6 + 1.2 * i);
+      pulse_core_reset(8);
+      check_pair_flow(adc_rises);
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      @(posedge adc_clk);
+      #(0.6 + 2.4 * i);
+      fork
+        pulse_reg_reset(4);
+        begin
+          fork
+            pulse_core_reset(8);
+            begin
+              adc_rst_n = 1'b0;
+              repeat (4) @(posedge adc_clk);
+              release_adc_reset();
+            end
+          join
+          released = adc_rises;
+        end
+      join
+      check_pair_flow(released);
+    end
   endtask
 
   // watchdog
