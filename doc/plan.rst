@@ -594,11 +594,10 @@ clock-pin slew is over 0.15 ns at the slow corner gets a buffer at its sinks.
 
 The block's skew counts every core_clk sink, the partitions' included. The
 partitions' views give the earliest and latest arrival at their sinks as well
-as the mean. The top's gated trees are built apart from the rest of its tree,
-below their clock gates, so their sinks arrive late. After the balance, a
-clock gate of the top whose sinks arrive more than 0.70 ns after the
-partitions' earliest sink is moved one buffer up its branch. The 0.1 ns left
-to the 0.8 ns limit is kept for routing.
+as the mean, and the tree stage reports them beside the top's own range. The
+top's gated trees are built apart from the rest of its tree, below their clock
+gates, so their sinks arrive late, and the skew over every sink misses the
+0.8 ns limit (signoff/pending).
 
 .. list-table:: Core clock insertion budget, slow corner
    :header-rows: 1

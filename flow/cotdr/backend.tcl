@@ -24,9 +24,6 @@ set balance_coarse_step 0.5
 set balance_cell sg13g2_buf_8
 set balance_step 0.1
 set balance_limit 24
-# every core_clk sink within this of every other at the slow corner before routing,
-# for the 0.8 ns limit
-set skew_window 0.70
 
 # repair after the tree
 set cts_cap_margin 40

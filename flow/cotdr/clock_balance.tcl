@@ -89,13 +89,13 @@ while {1} {
 # skew window
 # Every core_clk sink of the block, those inside the partitions too, must arrive within
 # the block's skew limit of every other. The partitions' sinks span their slow view's
-# range from each clock pin. At the top a gated tree hangs below its clock gate and is
-# built apart from the rest, so its sinks come late. A gate whose sinks arrive later
-# than the window allows is moved one buffer up its branch. Each arrival is the mean
-# of its early and late one at the slow corner, as in the block's skew figure. Delay
-# cells ahead of early leaves were tried as well: on the trial of commit 32c141c the
-# 200 that the limit allowed widened the spread instead (2.708 to 3.824 ns against
-# the partitions' 2.805 to 3.332 ns), so there are none.
+# range from each clock pin, and the top's own range is reported beside it. The top's
+# gated trees are built apart from the rest of its tree, below their clock gates, so
+# their sinks come late. Two corrections were tried on the trial placement of commit
+# 32c141c and both made things worse: delay cells ahead of early leaves took 200 cells
+# and widened the top's range to 2.708 to 3.824 ns, and moving each late gate one
+# buffer up its branch clocked some CORDIC stages 0.8 ns before the stage ahead of
+# them (setup -4.66 ns after repair). Neither is applied.
 proc mean_clock_arrival_at {pin_name} {
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set times {}
@@ -152,24 +152,6 @@ proc window_arrivals {} {
   return $arrivals
 }
 
-# the clock gate or buffer above a leaf driver, and the net that feeds that cell
-proc upstream_cell {inst} {
-  set input [expr {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]] ? "CLK" : "A"}]
-  return [[$inst findITerm $input] getNet]
-}
-proc gate_above {inst} {
-  while {1} {
-    set net [upstream_cell $inst]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|s?lgcp)} [[$driver getMaster] getName]]} { return "" }
-    if {[regexp {^sg13g2_s?lgcp} [[$driver getMaster] getName]]} { return $driver }
-    set inst $driver
-  }
-}
-
 set top_root_net [[$root findITerm X] getNet]
 set partition_low 1e9
 set partition_high -1e9
@@ -178,28 +160,6 @@ foreach pin [get_pins u_tone*/core_clk] {
   set partition_low [expr {min($partition_low, $arrival + $partition_earliest)}]
   set partition_high [expr {max($partition_high, $arrival + $partition_latest)}]
 }
-
-# late gated trees
-set hoisted {}
-dict for {driver range} [window_arrivals] {
-  if {[lindex $range 1] <= $partition_low + $skew_window} continue
-  set inst [$block findInst $driver]
-  set gate [expr {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]] ? $inst : [gate_above $inst]}]
-  if {$gate eq "" || [lsearch $hoisted [$gate getName]] >= 0} continue
-  set clock_pin [$gate findITerm CLK]
-  set feed [$clock_pin getNet]
-  set feeder ""
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal]} { set feeder [$iterm getInst] }
-  }
-  if {$feeder eq "" || ![string match sg13g2_buf* [[$feeder getMaster] getName]] ||
-      ![string match clkbuf_* [$feeder getName]]} continue
-  $clock_pin disconnect
-  $clock_pin connect [[$feeder findITerm A] getNet]
-  lappend hoisted [$gate getName]
-}
-estimate_parasitics -placement
-puts "skew window: [llength $hoisted] clock gates moved up a buffer"
 
 set arrivals [window_arrivals]
 set top_low [tcl::mathfunc::min {*}[lmap {driver range} $arrivals { lindex $range 0 }]]
