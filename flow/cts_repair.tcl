@@ -40,12 +40,14 @@ repair_timing -hold -hold_margin $cts_hold_margin -verbose
 # place, and setup is repaired once more after it. At the top that repair starts
 # without the chains of rebuffers that the first one strung along the drift tracker
 # (15 in one path).
+# The second repair strung new chains at the top too (23 buffers on one CORDIC path
+# of the trial of commit c0f41e9, -3.27 ns), so there it only sizes, swaps and clones.
 detailed_placement -incremental {*}$detail_place_args
 if {$cts_remove_chains} {
   remove_rebuffer_chains
 }
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $cts_setup_margin -verbose
+repair_timing -setup -setup_margin $cts_setup_margin {*}[expr {$cts_remove_chains ? "-skip_buffering" : ""}] -verbose
 detailed_placement -incremental {*}$detail_place_args
 check_placement -verbose
 global_connect

@@ -175,6 +175,8 @@ Records
   beside an estimate from its widths.
 * 2026-12-26-rebuild-by-content.rst: stages rerun by the content of their
   inputs, shown on the partition.
+* 2026-12-26-drift-tracker-retiming.rst: the top-2 CORDIC path split into its
+  parts, the retimed tracker's placement trials and the clock skew trials.
 
 RTL freeze
 ----------
