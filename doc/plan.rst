@@ -45,6 +45,20 @@ test enable on ``scan_en``), ``sync_cell`` (two flops) and ``reset_sync``.
 ``tone_channel`` and never overridden per instance. It is 8, the accepted value
 that brings the partition nearest its size estimate (runs/, FIR record).
 
+Cells are counted on the placed database before the clock tree, without fill,
+decap or tie cells. The partition is planned at about 27,000 cells and
+444,000 um2 of standard cells beside its four SRAMs, and the top's own logic
+at about 38,000 cells and 571,000 um2. These are the placed counts of runs
+backend-4 (26,631) and signoff-clean (38,146, with the retimed drift tracker),
+and they replace the first estimates of 17,000 and 14,000. An estimate from
+the units' widths, with four cells per adder bit, gives 14,839 and 15,416
+cells (before the retiming). Synthesis makes about 1.6 times that, because
+every adder is mapped to a carry tree and every multiplier is Booth-encoded
+for the 136 MHz clock, and placement adds repair buffers. The drift tracker
+holds 19,264 of the top's 33,089 final cells of run top-2, and its retiming
+added about 5,500 synthesized cells (24,820 to 30,361). ``make size`` gives
+the size of every unit at synthesis, placement and the final database.
+
 Signal chain
 ------------
 
@@ -692,3 +706,44 @@ samples written since it, with none stale and none lost.
 
 A core reset is not swept over an event's crossing, because the event toggles
 do not take it.
+
+Mutants that no run at the ports can see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws mutants of the RTL and runs the testbenches on each. The ones
+below survive, and each is invisible at the ports for the reason given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run at the ports sees it
+   * - ``comp_fir``: ``product_valid`` never reset
+     - The internal reset comes from a flop, so it is low across at least one
+       rising edge, at which the flop loads ``fold_valid``, held at 0. Before
+       that edge its only readers are ``sum_done`` (held in reset) and the
+       gate of ``sum``, and ``sum`` is cleared by ``product_first`` at the start
+       of every accumulation, before any output uses it.
+   * - ``power_stage``: ``split_valid`` or ``square_valid`` stuck at 1
+     - The internal reset lasts at least 3 cycles (8 at the minimum length),
+       during which the flops that mark the last lane flush. After that the
+       last lane's mark implies the valid flag in the design, so the sum that
+       is read out is the same. A bounded proof found the difference only with
+       a reset of one cycle, shorter than the minimum; the full proof did not
+       finish in 25 minutes.
+   * - ``dc_gain``: ``offset_valid`` never reset
+     - The ADC reset asserts asynchronously and takes two edges to release.
+       Those edges load ``capture_valid`` with 0, and the flag's only reader
+       before then, ``product_valid``, is held in reset.
+   * - ``cic3``: ``comb_3`` never reset
+     - It is cleared at the first edge in reset. Its early readers are
+       ``out_valid`` (held in reset) and the registers of its comb stage, of
+       which ``delay_3`` is held in reset and the output and tags are written
+       again by the four lane steps of the next pass before ``out_valid``
+       rises.
+   * - ``shot_sequencer``: ``prep_count == 0`` stuck at 1 in ``prep_fetch``
+     - The plan is read three times in the preparation instead of once, always
+       at the same step, so the words and the step are the same. A register
+       access to the plan issued then waits up to two more core cycles. Whether
+       that can take an acknowledge past the bound of the interface
+       specification has not been checked.

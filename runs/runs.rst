@@ -143,6 +143,26 @@ the placed standard-cell area.
      - 0
      - n/a
      - 577,550
+   * - signoff-clean
+     - 1adef16
+     - tone_channel
+     - sign-off, SIGNOFF PASS
+     - +0.079 / 0 (sign-off)
+     - +0.016 (sign-off)
+     - 0
+     - 0
+     - 31,628
+     - 520,263
+   * - signoff-clean
+     - 1adef16
+     - cotdr
+     - global route, overflow not cleared
+     - -0.324 / -1.188 (after the tree)
+     - -0.018 (after the tree)
+     - not cleared
+     - n/a
+     - 38,146 (placed)
+     - 571,278 (placed)
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -151,7 +171,10 @@ that reached sign-off give its figures (max and min RC, 5% derate), and cells
 and area include tie cells. backend-3 is the partition on the frozen outline.
 backend-4 and top-2 were built after the synthesis change that keeps the RTL's
 register names.
-The top's trials ran on the outline of place-2.
+The top's trials ran on the outline of place-2. signoff-clean is one
+``make signoff`` from a clean clone at 8 OpenROAD threads, the first on the
+kit's Liberty at sign-off and the first with the retimed drift tracker; its
+top stopped in global routing (2026-12-26-make-signoff.rst).
 
 Records
 -------
@@ -177,6 +200,8 @@ Records
   inputs, shown on the partition.
 * 2026-12-26-drift-tracker-retiming.rst: the top-2 CORDIC path split into its
   parts, the retimed tracker's placement trials and the clock skew trials.
+* 2026-12-26-make-signoff.rst: ``make signoff`` from a clean clone of 1adef16,
+  the partition signed off and the retimed top stopped in global routing.
 
 RTL freeze
 ----------
@@ -186,3 +211,13 @@ rtl/. The outlines were fixed from the routed partition of run backend-2: a
 partition die of 1,585.92 x 963.90 um (core at 53% utilization) and a top die
 of 3,342.24 x 2,252.88 um (1.48:1). A later change to the RTL needs a reason
 from a report, a review or a failing test, and is recorded here.
+
+Commit 1821002 changed the top's RTL on two reasons. The sign-off report of
+top-2 put its setup misses in the drift tracker's CORDIC and flat timing added
+the conjugate product's multiply, so the CORDIC's stage and the product were
+retimed and the plan word of a register access was registered beside its
+SRAM (2026-12-26-drift-tracker-retiming.rst). The top testbench's
+``settings`` run then failed on a clock stop in the release phase of a
+settings transfer, which ``reg_port`` never flagged, and ``reg_port`` now
+counts that phase (design review DR16). The partition's RTL is unchanged
+since 737f9df.
