@@ -247,3 +247,76 @@ form.
      - top testbench run ``settings`` (``adc_clk`` stopped in shot 1, at the
        timing of the committed RTL)
 
+
+Interface specification review
+------------------------------
+
+The interface specification was checked against the RTL and the top
+testbench by reading them, with two small simulations of ``reg_block`` and
+its reset synchronizers outside the project's testbench. Ports, register
+addresses, widths, reset values, access types, the plan address decode, the
+readout word packing and the interrupt bit order match. The findings below
+are open: neither the RTL nor the document has been changed for them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR17
+     - A reg reset alone while the adc domain's lost-pair count is not zero.
+       The reset clears the reg domain's copy, and the first transfer after
+       it finds the returned count different from the copy and sets
+       ``IRQ_STATUS.PAIRS_LOST``, against the specification's rule that the
+       reset raises no event of its own. In a simulation with the count at 5,
+       ``IRQ_STATUS`` read 0x8 after a 4-cycle reg reset.
+     - high
+     - Not yet decided: either the first transfer after a reg reset loads the
+       copy without raising the interrupt, or the specification states the
+       event.
+     - not covered; ``reset_sweep/event_cut`` runs with the count at 0
+   * - DR18
+     - A register write cut by ``core_rst_n`` between the core side's write
+       and the reg side's synchronized acknowledge. The core reset clears the
+       acknowledge, the reg side keeps its request up, and the core side
+       performs the same write again after the reset. A ``SHOT_LEN`` write cut
+       40 to 62 ns in was performed twice and kept its value, and a cut
+       ``CTRL`` write with ``RUN`` at 1 would start the block again, against
+       the specification's "the write lands whole or not at all" and "``RUN``
+       returns to 0".
+     - high
+     - Not yet decided: the reg side drops a request whose core side was
+       reset, or the specification states that the write is repeated.
+     - not covered; ``reset_sweep/core_cut`` accepts either outcome
+   * - DR19
+     - The contention rows' runs do not all show their outcome.
+       ``collisions/plan_race`` writes step 200 while its trace reads steps 10
+       and 11, and does not check that a collision cycle occurred.
+       ``settings/adc_clock_stopped`` stops the clock before a new transfer
+       starts, so the acknowledge is stuck low, not high as its row says.
+       ``drift/drift_enable`` clears ``DRIFT_EN`` before the window instead of
+       racing a measurement in the tracker. Two step names
+       (``timing_in_trace``, ``settings_in_traffic``) are printed twice.
+     - medium
+     - Aim the runs at the cases that the rows name and give each step a
+       name of its own.
+     - the rows of the contention table
+   * - DR20
+     - Wording of the interface specification: the port takes a request at
+       the fifth ``reg_clk`` edge after a reg reset, not the first cycle;
+       ``SETTINGS_PENDING`` reads 0 after an ADC reset while the adc domain
+       holds its defaults; ``ADC_CLK_MISSING`` clears when the acknowledge
+       arrives and its count pauses during an ADC reset; the top's scan
+       chains 16 to 19 are stitched after synthesis; ``probe_tone_index``
+       changes only with the trigger's rise while ``PULSE_LEN`` is below
+       ``SHOT_LEN``; three shared resources are not listed (a ``RUN`` write
+       against the sequencer's return to idle, a second measurement of one
+       tone before the first is taken, and reads of status words as they are
+       updated).
+     - low
+     - Correct the wording and add the three rows.
+     - the interface specification
