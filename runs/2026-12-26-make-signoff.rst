@@ -63,7 +63,11 @@ band under the east plan SRAM, where the CORDIC's stage columns and their
 logic pack the rows to about 100% in 40 um bins (the densest bins read 1.02 to
 1.09 at y = 1,040 um, x = 2,200 to 3,240 um). The retimed CORDIC stage is
 about 40% larger than the one it replaces, and the space under the SRAM is
-163 um high.
+163 um high. A trial in build/ with the columns left out (free placement, the
+working tree of 3b3131b with ``datapath_columns`` emptied) placed at +0.080 ns
+and its global routing was also still in its extra iterations after 15
+minutes, so the columns are not the only cause: the band now holds 38,146
+placed cells where top-2 held 31,005.
 
 The run had not finished the top when the repository was landed, so no
 sign-off verdict of the retimed top exists, and the project's own scripts
