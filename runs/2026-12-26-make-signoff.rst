@@ -69,10 +69,11 @@ and its global routing was also still in its extra iterations after 15
 minutes, so the columns are not the only cause: the band now holds 38,146
 placed cells where top-2 held 31,005.
 
-The run had not finished the top when the repository was landed, so no
-sign-off verdict of the retimed top exists, and the project's own scripts
-(flat timing, clock tree, scan shift, outline, IR drop) ran only on the
-partition where they need nothing of the top.
+The clean run's global routing was still in its extra iterations (336 of
+them) when the run was stopped at 18:04 UTC for landing, so no sign-off
+verdict of the retimed top exists, no duration of the whole run either, and
+the project's own scripts that read the routed top (flat timing, clock tree,
+scan shift, outline, IR drop) did not run.
 
 Not run or not checked
 ----------------------
