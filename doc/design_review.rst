@@ -190,11 +190,12 @@ form.
        access's read. They are the only flops of the change on an ungated
        clock, against clock gating throughout.
      - medium
-     - Load ``word_q`` through a ``clock_gate`` enabled in the cycle after
-       the access's read (the ``ACCESS_PLAN_DATA`` state, brought to
-       ``sweep_plan`` as a port).
-     - not yet covered; the plan access cases of the top testbench rerun
-       unchanged, and the workload's activity shows the clock power
+     - Fixed: ``word_q`` loads through a ``clock_gate`` whose enable is a flop
+       set in the cycle after a granted plan read, inside ``sweep_plan``, and
+       holds its word until the next read.
+     - the top testbench's plan access cases (``consistency``,
+       ``collisions``, ``reset_sweep``), 15 of 15 runs passing on the fixed
+       RTL; the workload's clock power is in the top's sign-off power figure
    * - DR13
      - The drift tracker grows from about 13,700 to 18,300 cells (plus about
        130 in ``sweep_plan``) in a plain Yosys mapping to the slow library

@@ -327,11 +327,13 @@ at bit 8 into a signed high part and an unsigned low byte, whose partial
 products are added in the second cycle. The CORDIC runs two iterations per
 stage. The second iteration is summed for both of its directions from the
 first iteration's operands, and the sign of the first iteration's y selects
-one. A value shifted right by s is then the sum of the operands shifted by s
-plus the carry out of their low s bits. This holds exactly while the first
-iteration does not overflow 26 bits, and it cannot. ``|Pr|`` and ``|Pi|`` are
-at most 2^31, so ``|x|`` and ``|y|`` start at most 2^23, and with the CORDIC
-gain of 1.65 no magnitude in any iteration reaches 2^25.
+one; that sign is itself summed for both directions of the first iteration
+and chosen by the sign of the stage's input y. A value shifted right by s is
+then the sum of the operands shifted by s plus the carry out of their low s
+bits. This holds exactly while the first iteration does not overflow 26
+bits, and it cannot. ``|Pr|`` and ``|Pi|`` are at most 2^31, so ``|x|`` and
+``|y|`` start at most 2^23, and with the CORDIC gain of 1.65 no magnitude in
+any iteration reaches 2^25.
 
 ``C_t`` drives ``drift_corr`` of tone t. While ``DRIFT_EN`` is 0 measurements
 are discarded and the corrections keep their values. ``DRIFT_CLEAR`` and a

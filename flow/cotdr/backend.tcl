@@ -34,7 +34,12 @@ set cts_remove_chains 1
 set setup_hotspots {}
 
 # global route
-set grt_layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+# With the retimed drift tracker the band holds 38,000 cells. At the partition's
+# adjustments (0.5, 0.4, 0.1) global routing did not clear its overflow under the
+# east plan SRAM in over 300 extra iterations, and at 0.4 and 0.3 it still
+# overflowed; at these it routed without overflow in 25 s, with Metal2 at 41% and
+# Metal3 at 48% of their capacity (run top-3).
+set grt_layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.05 Metal5 0.05}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 30

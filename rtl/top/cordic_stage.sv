@@ -10,13 +10,13 @@ module cordic_stage #(
   input  logic signed [25:0]   in_x,
   input  logic signed [25:0]   in_y,
   input  logic signed [15:0]   in_z,
-  input  logic [2:0]           in_sign,
+  input  logic [4:0]           in_sign,
   output logic                 out_valid,
   output logic [TAG_WIDTH-1:0] out_tag,
   output logic signed [25:0]   out_x,
   output logic signed [25:0]   out_y,
   output logic signed [15:0]   out_z,
-  output logic [2:0]           out_sign
+  output logic [4:0]           out_sign
 );
 
   // round(atan(2^-i) * 32768 / pi)
@@ -67,12 +67,15 @@ module cordic_stage #(
   // and the sign of mid_y only selects the result, so that no carry chain
   // waits for another.
   logic                      first_up;
+  logic                      first_up_x;
+  logic                      first_up_y;
   logic                      first_up_sum;
   logic signed [25:0]        y_data;
   logic signed [25:0]        y_sum;
   logic [25:0]               mid_x_term;
   logic [25:0]               mid_y_term;
-  logic [25:0]               mid_y;
+  logic [25:0]               mid_y_up;
+  logic [25:0]               mid_y_down;
   logic [SECOND+1:0]         low_x;
   logic [SECOND+1:0]         low_y;
   logic                      carry_x;
@@ -102,30 +105,44 @@ module cordic_stage #(
   logic                      sign_fill;
   logic                      sign_sum;
   logic                      sign_x;
+  logic                      sign_select_x;
+  logic                      sign_select_y;
 
   // The sign of y steers the whole first iteration. The stage before registers it
-  // three more times, so that its loads are shared: in_y[25] selects the operands,
-  // in_sign[0] fills in_y's shifted copies, in_sign[1] serves y's sums and
-  // in_sign[2] is x's carry.
+  // five more times, so that its loads are shared: in_y[25] selects the angle,
+  // in_sign[3] and in_sign[4] select x's and y's operands, in_sign[0] fills in_y's
+  // shifted copies, in_sign[1] serves y's sums and in_sign[2] is x's carry.
   assign first_up     = !in_y[25];
+  assign first_up_x   = !in_sign[3];
+  assign first_up_y   = !in_sign[4];
   assign first_up_sum = !in_sign[1];
   assign y_data       = {in_sign[0], in_y[24:0]};
   assign y_sum        = {in_sign[1], in_y[24:0]};
 
   // first iteration as operands, -v written as ~v + 1
   always_comb begin
-    if (first_up) begin
+    if (first_up_x) begin
       mid_x_term  = y_data >>> ITERATION;
-      mid_y_term  = ~(in_x >>> ITERATION);
-      mid_z       = in_z + angle(ITERATION);
     end else begin
       mid_x_term  = ~(y_data >>> ITERATION);
+    end
+    if (first_up_y) begin
+      mid_y_term  = ~(in_x >>> ITERATION);
+    end else begin
       mid_y_term  = in_x >>> ITERATION;
+    end
+    if (first_up) begin
+      mid_z       = in_z + angle(ITERATION);
+    end else begin
       mid_z       = in_z - angle(ITERATION);
     end
   end
 
-  assign mid_y = add(y_sum, mid_y_term, first_up_sum);
+  // Only the sign of mid_y is used, and it is summed for both directions of the
+  // first iteration at once, so that the 26-bit carry chain starts from the
+  // registers instead of after the select, whose 68 loads cost a buffer tree.
+  assign mid_y_up   = add(y_sum, ~(in_x >>> ITERATION), 1'b1);
+  assign mid_y_down = add(y_sum, in_x >>> ITERATION, 1'b0);
 
   // carries out of the first iteration's low SECOND bits
   assign low_x   = {1'b0, in_x[SECOND-1:0], 1'b1} + {1'b0, mid_x_term[SECOND-1:0], in_sign[2]};
@@ -155,7 +172,7 @@ module cordic_stage #(
 
   // The selection is written as gates, because a multiplexer between two sums
   // would be folded back into one sum with a multiplexed operand.
-  assign second_up = !mid_y[25];
+  assign second_up = (first_up_sum & !mid_y_up[25]) | (!first_up_sum & !mid_y_down[25]);
   assign next_x    = (up_x & {26{second_up}}) | (down_x & {26{!second_up}});
   assign next_y    = (up_y & {26{second_up}}) | (down_y & {26{!second_up}});
   assign next_z    = ((mid_z + angle(SECOND)) & {16{second_up}}) | ((mid_z - angle(SECOND)) & {16{!second_up}});
@@ -183,8 +200,10 @@ module cordic_stage #(
     sign_fill <= next_y[25];
     sign_sum  <= next_y[25];
     sign_x    <= next_y[25];
+    sign_select_x <= next_y[25];
+    sign_select_y <= next_y[25];
   end
 
-  assign out_sign = {sign_x, sign_sum, sign_fill};
+  assign out_sign = {sign_select_y, sign_select_x, sign_x, sign_sum, sign_fill};
 
 endmodule

@@ -270,6 +270,7 @@ module cotdr (
 
   sweep_plan u_sweep_plan (
     .core_clk       (core_clk),
+    .scan_en        (scan_en),
     .sram_hold      (sram_hold),
     .sequencer_read (plan_read),
     .sequencer_step (plan_step),

@@ -211,6 +211,8 @@ module drift_tracker (
   logic               sign_fill;
   logic               sign_sum;
   logic               sign_x;
+  logic               sign_select_x;
+  logic               sign_select_y;
   logic               vector_clk;
 
   assign real_sum     = product_shared - product_real;
@@ -242,6 +244,8 @@ module drift_tracker (
       sign_fill   <= imag_negated[32];
       sign_sum    <= imag_negated[32];
       sign_x      <= imag_negated[32];
+      sign_select_x <= imag_negated[32];
+      sign_select_y <= imag_negated[32];
     end else begin
       vector_x    <= 26'(real_sum >>> 8);
       vector_y    <= 26'(imag_sum >>> 8);
@@ -249,6 +253,8 @@ module drift_tracker (
       sign_fill   <= imag_sum[32];
       sign_sum    <= imag_sum[32];
       sign_x      <= imag_sum[32];
+      sign_select_x <= imag_sum[32];
+      sign_select_y <= imag_sum[32];
     end
   end
 
@@ -258,14 +264,14 @@ module drift_tracker (
   logic signed [25:0] stage_x [8];
   logic signed [25:0] stage_y [8];
   logic signed [15:0] stage_z [8];
-  logic [2:0]         stage_sign [8];
+  logic [4:0]         stage_sign [8];
 
   assign stage_valid[0] = vector_valid;
   assign stage_tag[0]   = vector_tag;
   assign stage_x[0]     = vector_x;
   assign stage_y[0]     = vector_y;
   assign stage_z[0]     = vector_z;
-  assign stage_sign[0]  = {sign_x, sign_sum, sign_fill};
+  assign stage_sign[0]  = {sign_select_y, sign_select_x, sign_x, sign_sum, sign_fill};
 
   for (genvar index = 0; index < 7; index++) begin : g_cordic
     cordic_stage #(

@@ -1,5 +1,6 @@
 module sweep_plan (
   input  logic             core_clk,
+  input  logic             scan_en,
   input  logic             sram_hold,
 
   input  logic             sequencer_read,
@@ -61,10 +62,24 @@ module sweep_plan (
 
   // A register access's word is taken beside each SRAM in the cycle after its
   // read and chosen between the two in the next, because the SRAMs' clock-to-output
-  // leaves too little of the cycle for the way across the band.
+  // leaves too little of the cycle for the way across the band. The word registers
+  // load only at the edge after a granted read, and hold their word until the next.
   logic [1:0][31:0] word_q;
+  logic             read_q;
+  logic             word_clk;
 
   always_ff @(posedge core_clk) begin
+    read_q <= access_grant & !access_write;
+  end
+
+  clock_gate u_word_gate (
+    .clk     (core_clk),
+    .enable  (read_q),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     word_q[0] <= select_q[0] ? rdata[0][63:32] : rdata[0][31:0];
     word_q[1] <= select_q[0] ? rdata[1][63:32] : rdata[1][31:0];
   end

@@ -16,7 +16,7 @@ module cordic_stage_tb;
   logic signed [15:0]       out_z [STAGES];
   logic                     out_valid [STAGES];
   logic [6:0]               out_tag [STAGES];
-  logic [2:0]               out_sign [STAGES];
+  logic [4:0]               out_sign [STAGES];
   int                       errors = 0;
 
   function automatic logic signed [15:0] angle(input int index);
@@ -52,7 +52,7 @@ module cordic_stage_tb;
       .in_x       (in_x),
       .in_y       (in_y),
       .in_z       (in_z),
-      .in_sign    ({3{in_y[25]}}),
+      .in_sign    ({5{in_y[25]}}),
       .out_valid  (out_valid[stage]),
       .out_tag    (out_tag[stage]),
       .out_x      (out_x[stage]),
@@ -122,7 +122,7 @@ module cordic_stage_tb;
       for (int stage = 0; stage < STAGES; stage++) begin
         reference(2 * stage, in_x, in_y, in_z, expect_x, expect_y, expect_z);
         if (out_x[stage] !== expect_x || out_y[stage] !== expect_y || out_z[stage] !== expect_z ||
-            out_sign[stage] !== {3{expect_y[25]}}) begin
+            out_sign[stage] !== {5{expect_y[25]}}) begin
           errors++;
           if (errors <= 10) begin
             $display("MISMATCH stage %0d x %0d y %0d z %0d: got %0d %0d %0d, expected %0d %0d %0d",
