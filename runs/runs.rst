@@ -221,3 +221,12 @@ SRAM (2026-12-26-drift-tracker-retiming.rst). The top testbench's
 settings transfer, which ``reg_port`` never flagged, and ``reg_port`` now
 counts that phase (design review DR16). The partition's RTL is unchanged
 since 737f9df.
+
+Commit b3a9027 changed the top's RTL on two more reasons. The tree stage of
+signoff-clean put the top's worst setup paths from a CORDIC stage's input sign,
+with 68 select loads, through the 26-bit carry chain of the first iteration's
+y to the second iteration's select, so the stage now sums that sign for both
+directions of the first iteration and gives the operand selects sign
+registers of their own (2026-12-26-top-3.rst). The plan word registers beside
+the plan SRAMs now load through a clock gate only after a granted read (design
+review DR12).

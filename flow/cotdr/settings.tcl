@@ -25,17 +25,10 @@ set scan_chains {{16 core_clk} {17 core_clk} {18 adc_clk} {19 reg_clk}}
 # The band is packed tighter than a partition, because at 0.55 the placer spreads
 # the drift tracker's CORDIC stages along the band and into the east strip.
 set place_density 0.65
-# The CORDIC's stages lie under the east plan SRAM, each stage's output registers in
-# a column of five words, 26 bits high, one column every 160 um.
-set column_step 12.0
-# The loop filter's sum registers follow the last stage, so that the angle does not
-# cross the band back to the spine before its integration.
-set datapath_columns {}
-foreach stage {0 1 2 3 4 5 6} {
-  lappend datapath_columns [list "u_drift_tracker.g_cordic\[$stage\].u_stage.out_" \
-    [expr {2160.0 + 160.0 * $stage}] 990.0 1130.0 26]
-}
-lappend datapath_columns [list "u_drift_tracker.u_loop_filter.sum_" 3250.0 990.0 1130.0 32]
+# The CORDIC is placed freely. With its stages' registers in columns under the east
+# plan SRAM the rows there packed to about 100% and global routing overflowed, and
+# with the stage of commit b3a9027 free placement is faster after the tree (run
+# top-3), so the top uses no datapath columns.
 set global_placement_args {-timing_driven}
 # Repeaters on nets that pass over a partition land where there are no rows, so the
 # legalizer may carry them up to half a partition to the nearest row.
