@@ -22,14 +22,17 @@ set partition_strap_halo 5.0
 set clock_ports {core_clk adc_clk reg_clk}
 # scan chains, each a scan_in and scan_out bit with the clock port of its flops
 set scan_chains {{16 core_clk} {17 core_clk} {18 adc_clk} {19 reg_clk}}
-# The band is packed tighter than a partition, because at 0.55 the placer spreads
-# the drift tracker's CORDIC stages along the band and into the east strip.
-set place_density 0.65
+# The band holds most of the top's cells and all of its routing. At a density of 0.65
+# global routing overflowed in the band, with or without routability-driven
+# placement; at 0.55 with it, the placed top routes globally without overflow, and
+# the cells that no longer fit in the band go to the spine and the east strip (run
+# top-3).
+set place_density 0.55
 # The CORDIC is placed freely. With its stages' registers in columns under the east
 # plan SRAM the rows there packed to about 100% and global routing overflowed, and
 # with the stage of commit b3a9027 free placement is faster after the tree (run
 # top-3), so the top uses no datapath columns.
-set global_placement_args {-timing_driven}
+set global_placement_args {-timing_driven -routability_driven}
 # Repeaters on nets that pass over a partition land where there are no rows, so the
 # legalizer may carry them up to half a partition to the nearest row.
 set detail_place_args {-max_displacement {1000 1100}}
