@@ -147,6 +147,31 @@ foreach row [$block getRows] {
 # No cell stands between the southern partitions.
 create_blockage -region [list $partition_width 0 [expr {$partition_width + $channel_width}] $partition_height]
 
+# pin group escapes
+# The partitions' pins leave their band-facing edges on Metal3 within a few tracks
+# of each other, so the band's rows in front of each pin group are held to a lower
+# cell density to leave the escapes room.
+foreach name $partitions {
+  set inst [$block findInst $name]
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set left [expr {double([tcl::mathfunc::min {*}$xs]) / $dbu - $pin_escape_margin}]
+  set right [expr {double([tcl::mathfunc::max {*}$xs]) / $dbu + $pin_escape_margin}]
+  set edge [expr {double([tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {$edge > $band_bottom} {
+    set region [list $left [expr {$band_top - $pin_escape_depth}] $right $band_top]
+  } else {
+    set region [list $left $band_bottom $right [expr {$band_bottom + $pin_escape_depth}]]
+  }
+  create_blockage -region $region -max_density $pin_escape_density
+}
+
 source [file dirname [info script]]/pins.tcl
 
 save_checkpoint $build/2_floorplan.odb

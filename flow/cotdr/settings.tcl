@@ -8,6 +8,10 @@ set band_height 300.0
 set spine_width 150.0
 set channel_width 30.0
 set sram_inset 50.0
+# rows in front of each partition pin group, held to this cell density in percent
+set pin_escape_margin 30.0
+set pin_escape_depth 40.0
+set pin_escape_density 40
 
 # power grid
 set strap_width 1.8
@@ -22,12 +26,12 @@ set partition_strap_halo 5.0
 set clock_ports {core_clk adc_clk reg_clk}
 # scan chains, each a scan_in and scan_out bit with the clock port of its flops
 set scan_chains {{16 core_clk} {17 core_clk} {18 adc_clk} {19 reg_clk}}
-# The band holds most of the top's cells and all of its routing. At a density of 0.65
-# global routing overflowed in the band, with or without routability-driven
-# placement; at 0.55 with it, the placed top routes globally without overflow, and
-# the cells that no longer fit in the band go to the spine and the east strip (run
-# top-3).
-set place_density 0.55
+# The band holds most of the top's cells and all of its routing. At 0.65 global
+# routing overflowed on Metal3 in front of the northern partitions' pin groups, so
+# placement is routability-driven and the rows in front of each pin group are held
+# to 40%. At 0.55 it routed as well, but the cells spread over every free row and
+# setup after the tree was 0.6 ns worse (run top-3).
+set place_density 0.65
 # The CORDIC is placed freely. With its stages' registers in columns under the east
 # plan SRAM the rows there packed to about 100% and global routing overflowed, and
 # with the stage of commit b3a9027 free placement is faster after the tree (run
