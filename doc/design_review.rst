@@ -256,8 +256,11 @@ The interface specification was checked against the RTL and the top
 testbench by reading them, with two small simulations of ``reg_block`` and
 its reset synchronizers outside the project's testbench. Ports, register
 addresses, widths, reset values, access types, the plan address decode, the
-readout word packing and the interrupt bit order match. The findings below
-are open: neither the RTL nor the document has been changed for them yet.
+readout word packing and the interrupt bit order match. With the RTL frozen,
+the findings below were answered by changes to the interface specification and
+the top testbench. Each row gives the run that shows the outcome, with figures
+from its log and the planted faults, in copies of the RTL or the testbench,
+that make it fail, and says what is still open.
 
 .. list-table::
    :header-rows: 1
@@ -276,10 +279,18 @@ are open: neither the RTL nor the document has been changed for them yet.
        reset raises no event of its own. In a simulation with the count at 5,
        ``IRQ_STATUS`` read 0x8 after a 4-cycle reg reset.
      - high
-     - Not yet decided: either the first transfer after a reg reset loads the
-       copy without raising the interrupt, or the specification states the
-       event.
-     - not covered; ``reset_sweep/event_cut`` runs with the count at 0
+     - The interface specification states the event. A reg reset returns
+       the reg domain's copies of ``ADC_DC_X``, ``ADC_DC_Y`` and
+       ``PAIRS_LOST`` to 0, and the first transfer after it restates the adc
+       domain's count and sets ``IRQ_STATUS.PAIRS_LOST`` once when the count
+       is not zero. The contention row of an event cut by a reg reset names
+       it as the one event that the reset raises.
+     - top testbench run ``reset_adc/lost_reg_reset``: 101 pairs lost at a
+       16 ns core clock, ``PAIRS_LOST`` 101 at two reads 12 us apart, then a
+       4-cycle reg reset. ``IRQ_STATUS`` reads 0x8 and ``PAIRS_LOST`` 101,
+       ``reg_irq`` rises once, and after the clear neither comes back over
+       two refresh transfers. With the copy's reset removed from a planted
+       RTL copy the run fails (``IRQ_STATUS 0x0, expected 0x8``).
    * - DR18
      - A register write cut by ``core_rst_n`` between the core side's write
        and the reg side's synchronized acknowledge. The core reset clears the
@@ -290,9 +301,29 @@ are open: neither the RTL nor the document has been changed for them yet.
        the specification's "the write lands whole or not at all" and "``RUN``
        returns to 0".
      - high
-     - Not yet decided: the reg side drops a request whose core side was
-       reset, or the specification states that the write is repeated.
-     - not covered; ``reset_sweep/core_cut`` accepts either outcome
+     - The interface specification states the rule under Accesses cut by a
+       reset. If the core side's acknowledge had reached the port's
+       synchronizer when the core domain entered reset, the access completes
+       as performed before the reset, ``reg_ack`` rises during the reset, a
+       written register is then cleared and a read returns the old value.
+       Otherwise the core side performs it after the reset, again if it had
+       already done so, ``reg_ack`` rises after the reset, a written register
+       keeps the value and a read returns the value after the reset. A cut
+       plan write always lands. Software must not write core registers while
+       it asserts the core reset, or must write them again after, since a
+       ``CTRL`` write with ``RUN`` at 1 can start the block. The interface
+       specification's "lands whole or not at all" (core reset) and "``RUN``
+       returns to 0" were replaced, and so was the same claim in the Resets
+       and Verification sections of the Uxbridge-COTDR specification.
+     - top testbench run ``reset_sweep/core_cut``: a plan write,
+       ``STEP_FIRST`` and ``CTRL`` writes and a ``SHOT_LEN`` read at each of
+       32 cut offsets, each checked against the case that the rise of
+       ``reg_ack`` gives. Of 128 cut accesses, 68 were performed after the
+       reset, 29 acknowledged during it and 31 before it. Planted RTL copies
+       fail it: registers kept through the core reset (``SHOT_LEN read cut by
+       the core reset at 0.5 ns gave 0x0000b104, expected 0x00010800``), and
+       the port taking the core reset for an acknowledge (``register 0x12c9
+       reads 0x00000000, expected 0x37b27c3e``).
    * - DR19
      - The contention rows' runs do not all show their outcome.
        ``collisions/plan_race`` writes step 200 while its trace reads steps 10
@@ -303,9 +334,33 @@ are open: neither the RTL nor the document has been changed for them yet.
        racing a measurement in the tracker. Two step names
        (``timing_in_trace``, ``settings_in_traffic``) are printed twice.
      - medium
-     - Aim the runs at the cases that the rows name and give each step a
-       name of its own.
-     - the rows of the contention table
+     - The sign-off's bench rules forbid the testbench to reach inside the
+       design, so every check works at the ports. ``collisions/plan_race``
+       aims its accesses at the sequencer's reads with the crossing timing
+       that the interface specification now gives, checks each access's
+       ``reg_ack`` against it and fails if no access met a read. Its accesses
+       write back or read the words of the step being read, or write step
+       200, and the trace and the access's own words are checked. A met
+       access waits one core cycle, which at these clock periods does not
+       move ``reg_ack``, so the meeting itself is given by the timing and not
+       seen, and that part stays open. ``settings/adc_clock_stopped`` fails on
+       an RTL copy without the DR16 fix, so at the committed timing it does
+       stop the clock with the acknowledge stuck high, as a status refresh
+       waits for it to fall. The finding's reading did not hold there, but
+       the stop is not aimed, so ``settings/adc_clock_stopped_release`` aims
+       it, and ``settings/settings_race`` is named for the acknowledge stuck
+       low. ``drift/drift_enable`` clears ``DRIFT_EN`` one sample earlier each
+       time across shot 1's measurements. The second steps were renamed
+       ``collisions/timing_next_trace`` and ``settings/gains_mid_trace``.
+     - ``collisions/plan_race``: 21 of 57 aimed accesses met the read, every
+       ``reg_ack`` as the timing gives, and it fails with accesses aimed
+       2 us late or with the access winning the SRAM in a planted copy.
+       ``settings/adc_clock_stopped_release``: ``ADC_STATUS`` 0x3 for stops
+       20 to 52 ns after the write, 0x2 at 60 ns, 0x3 after a further write,
+       0 once the clock returns, and it fails on the RTL copy without the
+       DR16 fix. ``drift/drift_enable``: all four tones used shot 1 down to
+       offset 17, tone 0 alone at 16 and 15, none at 14, and it fails when a
+       planted loop filter ignores ``DRIFT_EN``.
    * - DR20
      - Wording of the interface specification: the port takes a request at
        the fifth ``reg_clk`` edge after a reg reset, not the first cycle;
@@ -319,5 +374,27 @@ are open: neither the RTL nor the document has been changed for them yet.
        tone before the first is taken, and reads of status words as they are
        updated).
      - low
-     - Correct the wording and add the three rows.
-     - the interface specification
+     - Each item was corrected in the interface specification, which now
+       also gives the acknowledge limit after a reg reset from the fourth
+       ``reg_clk`` rise and the clock rises of a core-domain access. The three
+       rows were added. ``collisions/run_at_idle`` clears ``RUN`` at 24 points
+       around the final word's acceptance and checks each outcome against
+       the crossing timing. ``drift/status_read`` reads status words back to
+       back as they change. A second measurement of one tone cannot meet the
+       first, which rests on reading the RTL, since the tracker's input
+       register is not seen at the ports.
+     - ``collisions/run_at_idle``: 7 returns to idle started one more trace
+       and 17 none, each as the timing gives, and it fails when a planted
+       sequencer samples ``RUN`` a cycle late. ``drift/status_read``: 8
+       core-domain and 4 reg-domain reads lay between two different values,
+       none a mix, and it fails when one read is corrupted in the testbench.
+   * - DR21
+     - A pair is lost in the second half of a leak-through window. The
+       resulting void seems to let ``drift_meas`` send a measurement from the
+       cut-short window, since pairs still arrive while the sequencer
+       restarts and only a shot start suppresses the measurement. Found by
+       reading the RTL, not simulated.
+     - medium
+     - Not yet decided; it needs a run that loses a pair inside the window
+       first.
+     - not covered

@@ -48,8 +48,10 @@ Top-level ports
      - 8
      - core_clk
      - west
-     - sweep-plan step of the current shot, changing only with
-       ``probe_trigger``'s rise
+     - sweep-plan step of the current shot, changing with the shot's
+       first pair. While ``PULSE_LEN`` is below ``SHOT_LEN`` that is the
+       rise of ``probe_trigger``. With a longer pulse the trigger stays
+       high and the index changes without a rise.
    * - ``reg_clk``
      - in
      - 1
@@ -141,7 +143,9 @@ Top-level ports
      - chain's clock
      - south, east strip
      - scan chains; bits 4t to 4t + 3 are partition t's, 16 and 17 the top's
-       core_clk chains, 18 its adc_clk chain and 19 its reg_clk chain
+       core_clk chains, 18 its adc_clk chain and 19 its reg_clk chain. The
+       top's chains are stitched in the placement stage, after synthesis,
+       so in the RTL ``scan_out[19:16]`` are tied to 0.
 
 Register port
 -------------
@@ -155,10 +159,96 @@ again only after ``reg_ack`` has fallen. An access to a reg-domain register is
 acknowledged within 3 ``reg_clk`` cycles. An access to a core-domain register
 or to the sweep plan crosses into the core domain and back, and is acknowledged
 within 6 ``reg_clk`` plus 6 ``core_clk`` cycles while the core domain is out
-of reset. Either limit grows by 2 ``reg_clk`` cycles for an access raised in
-the first two cycles after ``reg_rst_n`` rises, while the reset synchronizer
-releases. A read of an unmapped address returns 0, and a write to one or to a
+of reset. A read of an unmapped address returns 0, and a write to one or to a
 read-only register is acknowledged and ignored.
+
+After ``reg_rst_n`` rises the port takes no request before the fifth
+``reg_clk`` rise. Two rises release its reset synchronizer, and two more clear
+its synchronizer of the core side's acknowledge, which leaves reset at 1. An
+access raised before the fourth rise is acknowledged within the limits above
+counted from that rise. The core domain enters reset at the third ``core_clk``
+rise after ``core_rst_n`` falls and leaves it at the third rise after
+``core_rst_n`` rises.
+
+An access to the core domain crosses a two-flop synchronizer each way. Its
+steps fall on the clock rises below, counted from the ``reg_clk`` rise at
+which the port takes the request, which is the first rise at which ``reg_req``
+is high once the previous access has ended. The sequencer reads the plan at
+the ``core_clk`` rise at which ``probe_trigger`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Step
+     - Rise
+   * - the port passes the request to the core domain
+     - the next ``reg_clk`` rise (P)
+   * - the core side sees the request
+     - the second ``core_clk`` rise after P (C)
+   * - a core register write takes effect, or a read takes its word
+     - C + 1
+   * - a plan access is performed in the SRAM
+     - C + 2, or C + 3 if the sequencer reads the plan at C + 2
+   * - the core side acknowledges
+     - C + 2 for a register, the third rise after the SRAM access for the
+       plan
+   * - ``reg_ack`` rises
+     - the third ``reg_clk`` rise after the core side's acknowledge
+
+These are the rises where the edges of the two clocks lie well apart, as they
+do in simulation. In silicon a synchronizer can take one more cycle where they
+come close.
+
+Accesses cut by a reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port holds the address, direction and write data of an access, and the
+core domain holds the read data it returns, in registers without reset, so an
+access is never performed with words of two accesses.
+
+A reg reset withdraws the port's request to the core domain. The core side
+performs the access if it has already seen the request, and then gives no
+acknowledge, so a cut write to a core register or to the plan lands whole or
+not at all. ``reg_ack`` stays low during the reset, and after it the port
+waits for the core side to drop any acknowledge of the cut access before it
+takes a request.
+
+A core reset clears the core side's view of the request, its acknowledge and
+its registers, but the port keeps its request up until it has captured the
+acknowledge in its synchronizer. An access to a core register or to the plan
+is cut by the core reset when the core domain enters reset after the port has
+taken the access and before ``reg_ack`` rises. The outcome depends only on
+whether the core side's acknowledge had reached the first flop of the port's
+synchronizer by then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Acknowledge when the core domain enters reset
+     - Outcome
+   * - captured by the port
+     - The access was performed before the reset and completes as it stood.
+       ``reg_ack`` rises while the core domain is still in reset. A written
+       core register then returns to its reset value with the rest of the
+       core domain, and a read returns the value read before the reset.
+   * - not yet captured
+     - The core side performs the access after the reset ends, a second
+       time if it had already performed it. ``reg_ack`` rises after the core
+       domain leaves reset, within the limit above counted from then. A
+       written core register holds the written value after the reset, and a
+       read returns the value after the reset, which is the reset value for
+       a register that the reset clears.
+
+An access that reaches the core side while the core domain is in reset waits
+and is performed after it, as in the second case. The plan keeps its contents
+through a core reset, so a cut plan write lands in both cases and changes no
+other word, and a cut plan read returns the word. Software cannot choose the
+case. It must therefore write no core register while it asserts
+``core_rst_n``, or write the registers again after the reset ends. In
+particular a ``CTRL`` write with ``RUN`` at 1 that is performed after the
+reset starts the block after it.
 
 Register map
 ------------
@@ -367,16 +457,35 @@ and acknowledged there, so an access never waits for ``adc_clk``. A write sets
 to the adc domain in one four-phase transfer, and the adc domain returns its DC
 estimates and lost-pair count with the acknowledge. The reg domain clears
 ``SETTINGS_PENDING`` when a transfer that began after the last write is
-acknowledged. The resend after a reset does not set it. Status is also refreshed by a transfer started every 256
-``reg_clk`` cycles while nothing is pending. If an acknowledge has not
-returned 64 ``reg_clk`` cycles after its request, or has not fallen 64 cycles
-after the request was withdrawn, ``ADC_CLK_MISSING`` is set in ``ADC_STATUS``
-and in ``IRQ_STATUS``. The status bit clears when the transfer
-completes. The transfer waits, so settings written while the clock is missing
-take effect when it returns. After an ADC reset ends, or a reg reset, the
-settings are sent again, so the adc domain always converges to the reg
-domain's copies. ``ADC_IN_RESET`` shows the ADC reset as seen from the reg
-domain. ``PAIRS_LOST`` sets ``IRQ_STATUS.PAIRS_LOST`` when it grows.
+acknowledged. Status is also refreshed by a transfer started every 256
+``reg_clk`` cycles while nothing is pending. ``ADC_DC_X``, ``ADC_DC_Y`` and
+``PAIRS_LOST`` take the returned words together at each acknowledge. A
+transfer that returns a lost-pair count other than 0 and other than
+``PAIRS_LOST`` sets ``IRQ_STATUS.PAIRS_LOST``, which in operation means that
+the count has grown.
+
+If an acknowledge has not risen 64 ``reg_clk`` cycles after its request, or
+has not fallen 64 cycles after the request was withdrawn, ``ADC_CLK_MISSING``
+is set in ``ADC_STATUS`` and in ``IRQ_STATUS``. The count pauses while
+``ADC_IN_RESET`` is 1 and goes on from where it stopped. The status bit clears
+when the awaited edge of the acknowledge arrives, its rise in the request
+phase or its fall in the release phase. The transfer waits, so settings
+written while the clock is missing take effect when it returns.
+
+``ADC_IN_RESET`` shows the ADC reset as seen from the reg domain. After an ADC
+reset ends, or after a reg reset, the settings are sent again, so the adc
+domain always converges to the reg domain's copies. Neither this resend nor
+the ADC reset sets ``SETTINGS_PENDING``, so the bit reads 0 while the adc
+domain holds its defaults, from the ADC reset until the resend is
+acknowledged. To know that the adc domain holds its words again, software
+writes one of the three settings once ``ADC_IN_RESET`` reads 0 and waits for
+``SETTINGS_PENDING`` to clear.
+
+A reg reset returns the reg domain's copies of ``ADC_DC_X``, ``ADC_DC_Y`` and
+``PAIRS_LOST`` to 0, while the adc domain keeps its lost-pair count. The first
+transfer after the reset restates the count. If it is not zero, that transfer
+sets ``IRQ_STATUS.PAIRS_LOST`` once, and ``PAIRS_LOST`` then reads the count.
+This is the only event that a reg reset raises.
 
 Readout stream
 --------------
@@ -431,7 +540,9 @@ what holds for either order.
        cycle. The access reads or writes its own word, and the shot gets the
        words held before the access, so a write to the words being read acts
        from the next read of that step.
-     - ``collisions/plan_race``
+     - ``collisions/plan_race`` (accesses aimed at the sequencer's reads,
+       each placed by the crossing timing under Register port, which its
+       ``reg_ack`` must match)
    * - ``PLAN`` write while a trace runs
      - A shot's words are those in the SRAM when the sequencer reads them, at
        the start of the previous shot (before the first shot for shot 0). A
@@ -441,13 +552,23 @@ what holds for either order.
      - The values are copied as a trace starts, so a write after the start
        acts from the next trace. The order of a write and the start is free,
        and the trace uses the old or the new value of each register whole.
-     - ``collisions/timing_in_trace``
+     - ``collisions/timing_in_trace``, ``collisions/timing_next_trace``
    * - ``CTRL`` write while a trace runs
      - ``RUN`` at 0 lets the trace finish and starts no other. A measurement
        is used only if ``DRIFT_EN`` is 1 when it reaches the tracker and when
        it enters the loop filter, so it is used or discarded whole.
      - ``consistency/consistency`` (``RUN`` cleared in shot 0),
-       ``drift/drift_enable``
+       ``drift/drift_enable`` (``DRIFT_EN`` cleared one sample earlier each
+       time across shot 1's measurements, whose lower tones use them while
+       the higher ones, already in the tracker, discard them)
+   * - ``CTRL`` write of ``RUN`` as the sequencer returns to idle after the
+       final word of a trace is accepted
+     - The sequencer is idle from the ``core_clk`` rise after the one at
+       which the final word moves. Another trace starts if ``RUN`` is 1 after
+       that rise, so a write of ``RUN`` at 0 that takes effect at a later
+       rise (see Register port) lets one more trace run whole and be
+       streamed, and no other follows.
+     - ``collisions/run_at_idle``
    * - ``DRIFT_CLEAR`` while corrections are computed
      - The clear wins over every correction computed before it. Measurements
        inside the loop filter or entering it in the same cycle are discarded,
@@ -458,24 +579,48 @@ what holds for either order.
      - The tracker serves the lowest tone first, one per cycle, and loses
        none. Each loop ends within 23 ``core_clk`` cycles.
      - ``workload/workload``, ``drift/drift_loop``
+   * - a second measurement of one tone before the tracker has taken the
+       first
+     - They do not meet. The tracker takes every measurement within 4
+       ``core_clk`` cycles of its arrival, three lower tones at most going
+       first, and one tone's measurements come further apart than that.
+     - not seen at the ports. ``workload/workload`` and
+       ``drift/drift_loop``, with four tones at once, show every measurement
+       used (corrections as the reference model).
    * - read of ``PAIR_COUNT``, ``TRACE_COUNT`` or ``VOID_COUNT`` while it
        changes
      - The value before or after the change, never a mix, because the word
        is taken in one ``core_clk`` cycle.
      - ``collisions/counter_read``
+   * - read of ``STATUS``, ``DRIFT_CORR0`` to ``DRIFT_CORR3``,
+       ``DRIFT_LATENCY``, ``IRQ_STATUS``, ``ADC_STATUS``, ``ADC_DC_X``,
+       ``ADC_DC_Y`` or ``PAIRS_LOST`` while it is updated
+     - The value before or after the update, never a mix, because the word
+       is taken in one cycle of its own domain's clock. ``DRIFT_LATENCY`` can
+       rise in consecutive cycles as the four tones' loops end, so a read
+       can return any of those values. ``ADC_DC_X``, ``ADC_DC_Y`` and
+       ``PAIRS_LOST`` change together at a transfer's acknowledge, but two
+       reads can see two transfers.
+     - ``drift/status_read`` (back-to-back reads of ``DRIFT_CORR0`` to
+       ``DRIFT_CORR2``, ``STATUS`` and ``ADC_STATUS``, each read between two
+       that differ checked against them)
    * - ``ADC_GAIN_X``, ``ADC_GAIN_Y`` or ``ADC_DC_CTRL`` written while a
        settings transfer is in flight, or in the cycle in which one starts
      - The transfer carries the words held at its start, ``SETTINGS_PENDING``
        stays set and the next transfer carries the new words.
        ``SETTINGS_PENDING`` reads 0 only once the adc domain holds every word
-       written before.
+       written before, except after an ADC reset as given under ADC settings
+       and status.
      - ``settings/settings_race``
    * - ADC settings written while ``adc_clk`` is stopped
      - The transfer waits, ``ADC_CLK_MISSING`` is set as given under ADC
        settings and status, and the words take effect when the clock
        returns.
-     - ``settings/adc_clock_stopped`` (acknowledge stuck high),
-       ``settings/settings_race`` (acknowledge stuck low)
+     - ``settings/settings_race`` (acknowledge stuck low),
+       ``settings/adc_clock_stopped`` (acknowledge stuck high, as a status
+       refresh waits for it to fall) and
+       ``settings/adc_clock_stopped_release`` (stop moved in 8 ns steps
+       until it falls in a transfer's release phase)
    * - ``IRQ_STATUS`` clear in the cycle in which an event of the same bit
        arrives
      - The event wins, so the bit stays set and ``reg_irq`` follows it. A
@@ -505,14 +650,19 @@ what holds for either order.
      - ``reset_adc/adc_void_in_shot``, ``reset_adc/void_states``
    * - access cut by ``reg_rst_n``
      - A write lands whole or not at all. ``reg_ack`` stays low during the
-       reset, and the port accepts a new request in the first ``reg_clk``
-       cycle after the reset ends, once the core side's acknowledge of the
-       cut access has fallen.
+       reset, and the port takes a new request at the fifth ``reg_clk`` rise
+       after the reset ends at the earliest, once the core side's
+       acknowledge of the cut access has fallen.
      - ``reset_sweep/reg_cut``
-   * - ``PLAN`` or core register write cut by ``core_rst_n``
-     - The write lands whole or not at all, and a plan write changes no other
-       word. Core registers return to their reset values.
-     - ``reset_sweep/core_cut``
+   * - ``PLAN`` or core register access cut by ``core_rst_n``
+     - As given under Accesses cut by a reset. A cut plan write always lands
+       and changes no other word. A cut core register write holds its value
+       if the core side performs it after the reset, and is cleared by the
+       reset otherwise. A cut read returns the value after the reset or the
+       value read before it, in the same two cases.
+     - ``reset_sweep/core_cut`` (plan write, ``STEP_FIRST`` and ``CTRL``
+       writes and ``SHOT_LEN`` read at 32 points, each judged by the rise of
+       ``reg_ack`` against the end of the core reset)
    * - access to a core register during ``core_rst_n``
      - The access waits and completes after the core domain leaves reset,
        against the register's reset value.
@@ -524,12 +674,17 @@ what holds for either order.
      - ``reset_sweep/adc_cut``, ``reset_sweep/reg_cut_settings``
    * - event on its way to ``IRQ_STATUS`` when ``reg_rst_n`` asserts
      - The order is free. The event is flagged after the reset or dropped,
-       an event flagged before the reset is cleared by it, and the reset
-       raises none of its own.
-     - ``reset_sweep/event_cut``
+       and an event flagged before the reset is cleared by it. The reset
+       raises no event of its own, except ``PAIRS_LOST`` when the adc
+       domain's lost-pair count is not zero, as given under ADC settings and
+       status.
+     - ``reset_sweep/event_cut`` (no pairs lost),
+       ``reset_adc/lost_reg_reset`` (pairs lost)
    * - ``core_rst_n`` during a trace or its readout
-     - The trace is dropped, ``trace_valid`` falls and ``RUN`` returns to 0.
-       The plan and the settings in the reg domain are kept.
+     - The trace is dropped, ``trace_valid`` falls and ``RUN`` returns to 0,
+       unless a ``CTRL`` write cut by the reset is performed after it (see
+       Accesses cut by a reset). The plan and the settings in the reg domain
+       are kept.
      - ``reset_core/core_mid_shot``, ``reset_core/core_readout_cut``
    * - ``adc_rst_n`` or ``core_rst_n`` at any point of a pair's FIFO crossing
      - Both pointers are held until both domains are out of reset. No stale
@@ -537,8 +692,8 @@ what holds for either order.
        trace in progress.
      - ``reset_sweep/fifo_resets``
    * - access raised in the first ``reg_clk`` cycle after ``reg_rst_n`` rises
-     - It waits for the port's reset synchronizer and is acknowledged within
-       the limits given under Register port.
+     - It waits for the port's reset and acknowledge synchronizers and is
+       acknowledged within the limits given under Register port.
      - ``reset_reg/reg_mid_shot``, ``reset_reg/reg_first_write``
    * - access raised in the first ``reg_clk`` cycle after ``core_rst_n``
        rises

@@ -465,15 +465,18 @@ two-flop pipeline of their own, whose first stage blocks their SRAM enables.
 The core domain's reset needs a running ``core_clk``. ``test_mode`` bypasses
 every synchronizer and pipeline, so that the tester holds the resets directly.
 
-A reset of either side of the ADC FIFO holds both sides' pointers in reset
-until both domains are out of reset. A reset of the ADC side voids the trace
-in progress, and a core reset clears it with the rest of the core domain. No port
+A reset of either side of the ADC FIFO holds both sides' pointers in reset until
+both domains are out of reset. A reset of the ADC side voids the trace in
+progress, and a core reset clears it with the rest of the core domain. No port
 accepts a transfer while the logic behind it is in reset: ``reg_ack`` stays low
 during ``reg_rst_n``, an access to a core register waits until the core domain
 is out of reset, and ``trace_valid`` is low during the core reset. Registers
-that hold data across a crossing (address, write and read data, FIFO words,
-the FIFO read register) have no reset, so a register access cut by a reset of
-the reg or core domain lands whole or not at all.
+that hold data across a crossing (address, write and read data, FIFO words, the
+FIFO read register) have no reset, so a register access is never performed with
+words of two accesses. A write cut by a reg reset lands whole or not at all. One
+cut by a core reset before the port has captured the core side's acknowledge is
+performed again after the reset, as the interface specification gives under
+Accesses cut by a reset.
 
 Clocks and modes
 ----------------
@@ -652,11 +655,12 @@ Verification
 The reference model (model/) writes the expected results that the top and
 partition testbenches read. A run of the top testbench (tb/cotdr_tb.sv) is
 named as the testbench prints it, by test and step
-(``reset_sweep/fifo_resets``). Unless a run needs a longer one, every reset
-is held for its minimum length from the Resets table. After it the runs check
-the register defaults, that a cut access landed whole or not at all, the next
-trace against the model, and after a core reset that the pairs read match the
-samples written since it, with none stale and none lost.
+(``reset_sweep/fifo_resets``). Unless a run needs a longer one, every reset is
+held for its minimum length from the Resets table. After it the runs check the
+register defaults, the outcome of a cut access that the interface
+specification gives for its reset, the next trace against the model, and after
+a core reset that the pairs read match the samples written since it, with none
+stale and none lost.
 
 .. list-table:: Reset cases
    :header-rows: 1
@@ -694,7 +698,7 @@ samples written since it, with none stale and none lost.
        back
      - ``reset_sweep/reg_cut`` (``reg_rst_n`` at 48 points 4.1 ns apart),
        ``reset_sweep/core_cut`` (``core_rst_n`` at 32 points 5.3 ns apart, in
-       a plan write and in a core register write)
+       a plan write, core register writes and a core register read)
    * - in each cycle of a settings transfer, ``reg_clk`` to ``adc_clk`` and
        back
      - ``reset_sweep/adc_cut`` (``adc_rst_n``) and

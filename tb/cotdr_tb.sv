@@ -420,9 +420,95 @@ module cotdr_tb;
     end
   endtask
 
-  // readout stream
+  // reg_ack rises, and the clock rises that the crossing timing of the register port counts
+  localparam int EDGES = 512;
+  int ack_rises = 0;
+  realtime ack_rise_time = 0;
+  realtime core_edges [EDGES];
+  realtime reg_edges_at [EDGES];
+  int core_edge_count = 0;
+  int reg_edge_count = 0;
+  realtime probe_rise_at = -1.0;
+
+  always @(posedge reg_ack) begin
+    ack_rises++;
+    ack_rise_time = $realtime;
+  end
+
+  always @(posedge core_clk) begin
+    core_edges[core_edge_count % EDGES] = $realtime;
+    core_edge_count++;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_edges_at[reg_edge_count % EDGES] = $realtime;
+    reg_edge_count++;
+  end
+
+  always @(posedge probe_trigger) probe_rise_at = $realtime;
+
+  // The n-th rise of a clock strictly after time t, or -1 when it has not come yet or lies too far
+  // back. Where t comes from the other clock, a rise within 2 ps of it makes the order of the two
+  // edges a matter of the simulator, so such a crossing is flagged and not judged.
+  bit edge_near = 1'b0;
+
+  function automatic realtime rise_after(bit core, realtime t, int n, bit crossing = 1'b0);
+    int count;
+    int i;
+    realtime at;
+    count = core ? core_edge_count : reg_edge_count;
+    i = count - 1;
+    while (i >= 0 && i > count - EDGES + 1) begin
+      at = core ? core_edges[i % EDGES] : reg_edges_at[i % EDGES];
+      if (at <= t) break;
+      i--;
+    end
+    if (i < 0 || i <= count - EDGES + 1 || i + n >= count) return -1.0;
+    at = core ? core_edges[i % EDGES] : reg_edges_at[i % EDGES];
+    if (crossing && t - at < 0.002) edge_near = 1'b1;
+    at = core ? core_edges[(i + 1) % EDGES] : reg_edges_at[(i + 1) % EDGES];
+    if (crossing && at - t < 0.002) edge_near = 1'b1;
+    return core ? core_edges[(i + n) % EDGES] : reg_edges_at[(i + n) % EDGES];
+  endfunction
+
+  // Crossing of a core-domain access raised at time raised, as the Register port section gives it:
+  // the port takes it at the next reg_clk rise and passes it on at the one after, and the core side
+  // sees it at the second core_clk rise after that and performs a register access at the next.
+  function automatic realtime core_performs(realtime raised);
+    realtime passed;
+    realtime seen;
+    passed = rise_after(1'b0, raised, 2, 1'b1);
+    seen = rise_after(1'b1, passed, 2, 1'b1);
+    return rise_after(1'b1, seen, 1);
+  endfunction
+
+  // reg_ack rises at the third reg_clk rise after the core side's acknowledge
+  function automatic realtime ack_at(realtime core_ack);
+    return rise_after(1'b0, core_ack, 3, 1'b1);
+  endfunction
+
+  // Back-to-back reads of one word. A read between two that differ must return one of their values,
+  // never a mix; each such read counts in met.
+  task automatic read_run(logic [15:0] address, int count, inout int met);
+    logic [31:0] values [64];
+    for (int i = 0; i < count && i < 64; i++) read_reg(address, values[i]);
+    for (int i = 1; i + 1 < count && i + 1 < 64; i++) begin
+      if (values[i - 1] !== values[i + 1]) begin
+        met++;
+        if (values[i] !== values[i - 1] && values[i] !== values[i + 1]) begin
+          fail($sformatf("read of 0x%04h gave 0x%08h between 0x%08h and 0x%08h", address, values[i], values[i - 1],
+                         values[i + 1]));
+        end
+      end
+    end
+  endtask
+
+  int probe_rises = 0;
+
+  // readout stream; ready_mode 3 holds a trace's final word while hold_final is set
   int ready_mode = 0;
   int ready_percent = 100;
+  bit hold_final = 1'b0;
   logic [31:0] received [0:RECEIVE_MAX-1];
   int received_count = 0;
   int words_in_trace = 0;
@@ -431,6 +517,7 @@ module cotdr_tb;
   int trace_start_index [0:63];
   int trace_end_index [0:63];
   realtime last_word_time = 0;
+  int last_word_rises = 0;
   logic held_valid = 1'b0;
   logic [31:0] held_data = '0;
   logic held_last = 1'b0;
@@ -464,6 +551,7 @@ module cotdr_tb;
           traces_received++;
           words_in_trace = 0;
           last_word_time = $realtime;
+          last_word_rises = probe_rises;
         end
         held_valid = 1'b0;
       end else begin
@@ -476,12 +564,12 @@ module cotdr_tb;
     case (ready_mode)
       0: trace_ready = 1'b1;
       1: trace_ready = $urandom_range(99) < ready_percent;
+      3: trace_ready = !(hold_final && words_in_trace == expect_words - 1);
       default: trace_ready = 1'b0;
     endcase
   end
 
   // probe outputs
-  int probe_rises = 0;
   realtime rise_time [0:1023];
   int rise_index [0:1023];
   realtime high_time [0:1023];
@@ -574,6 +662,7 @@ module cotdr_tb;
   logic [15:0] cut_address;
   logic [31:0] cut_data;
   logic [31:0] cut_value;
+  bit cut_write;
   bit cut_done;
   real cut_offset;
   int cut_reset;
@@ -594,6 +683,52 @@ module cotdr_tb;
         endcase
       end
     join
+  endtask
+
+  // Core register or plan access cut by a core reset. The core domain enters reset at the third core_clk
+  // rise after core_rst_n falls and leaves it at the third rise after core_rst_n rises. An access whose
+  // reg_ack rises after that was performed after the reset, and later is set for it.
+  int cuts_after = 0;
+  int cuts_captured = 0;
+  int cuts_completed = 0;
+  realtime cut_entered;
+  realtime cut_left;
+
+  task automatic cut_core_access(input bit write, input logic [15:0] address, input logic [31:0] data, output bit later);
+    int rises;
+    rises = ack_rises;
+    cut_address = address;
+    cut_data = data;
+    cut_write = write;
+    fork
+      access(cut_write, cut_address, cut_data, cut_value, cut_done);
+      begin
+        #(cut_offset);
+        core_rst_n = 1'b0;
+        repeat (3) @(posedge core_clk);
+        cut_entered = $realtime;
+        repeat (5) @(posedge core_clk);
+        #(core_period * 0.4);
+        core_rst_n = 1'b1;
+        repeat (3) @(posedge core_clk);
+        cut_left = $realtime;
+      end
+    join
+    if (!cut_done || ack_rises != rises + 1) begin
+      fail($sformatf("access to 0x%04h cut by the core reset acknowledged %0d times", address, ack_rises - rises));
+    end
+    later = ack_rise_time > cut_left;
+    if (later) begin
+      cuts_after++;
+      if (ack_rise_time - cut_left > 6 * REG_PERIOD + 6 * core_period) begin
+        fail($sformatf("access to 0x%04h acknowledged %0.1f ns after the core domain left reset", address,
+                       ack_rise_time - cut_left));
+      end
+    end else if (ack_rise_time < cut_entered) begin
+      cuts_completed++;
+    end else begin
+      cuts_captured++;
+    end
   endtask
 
   // program segments
@@ -993,6 +1128,12 @@ module cotdr_tb;
     logic [31:0] corr [4];
     int latency;
     int offset;
+    int used;
+    int splits;
+    int first;
+    int core_met;
+    int reg_met;
+    logic [31:0] gain;
     setup_case("drift");
     ready_mode = 1;
     ready_percent = 80;
@@ -1025,13 +1166,35 @@ module cotdr_tb;
     end
     expect_reg(DRIFT_LATENCY, 32'd0);
 
-    // DRIFT_EN acts at once, here before shot 1's window
+    // DRIFT_EN cleared one sample earlier each time, from after shot 1's measurements have entered the
+    // loop filter, until the filter takes none. The four arrive at the tracker together and enter the
+    // filter lowest tone first, so a clear between their entries lets the lower tones use shot 1 and
+    // discards the higher ones, which were already in the tracker. Tones that discard it match the model.
     begin_step("drift_enable");
-    start_trace(4);
-    wait_sample(shot_len_of(4) + 20);
-    write_reg(CTRL, 32'h0);
-    wait_trace_done();
-    check_trace(4);
+    offset = 24;
+    used = 4;
+    splits = 0;
+    for (int attempt = 0; attempt < 16 && used > 0; attempt++) begin
+      start_trace(4);
+      wait_sample(shot_len_of(4) + leak_end_of(4) + offset);
+      write_reg(CTRL, 32'h0);
+      wait_trace_done();
+      first = trace_start_index[(traces_received - 1) % 64];
+      read_corrections(corr);
+      used = 0;
+      for (int t = 0; t < 4; t++) begin
+        if (!tone_match(first, 4, t, corr)) begin
+          if (used != t) fail($sformatf("tone %0d used shot 1 after a lower tone discarded it", t));
+          used++;
+        end
+      end
+      $display("DRIFT_EN cleared at sample offset %0d: shot 1 used by %0d tones", offset, used);
+      if (used > 0 && used < 4) splits++;
+      offset--;
+    end
+    if (used == 0) check_trace(4);
+    else fail("DRIFT_EN never cleared before the loop filter took shot 1");
+    if (splits == 0) fail("no DRIFT_EN clear fell between the tones' entries into the loop filter");
 
     // Clears moved towards shot 1's corrections until one clears tones 0 to 2 and spares tone 3. The
     // clear then meets tone 2 entering the loop filter, tone 1 inside it and tone 0 leaving it.
@@ -1047,6 +1210,28 @@ module cotdr_tb;
       offset += clear_split < 2 ? 1 : -1;
     end
     if (clear_split != 2) fail("no DRIFT_CLEAR met tones 0 to 2 in the loop filter");
+
+    // Status words read back to back as they change: a correction as each shot's measurements leave
+    // the loop filter, STATUS at the end of the trace, and SETTINGS_PENDING as a written gain is sent.
+    // DRIFT_LATENCY is left out, since the four tones can raise it in consecutive cycles.
+    begin_step("status_read");
+    core_met = 0;
+    reg_met = 0;
+    start_trace(0);
+    for (int shot = 0; shot < shots_of(0); shot++) begin
+      wait_sample(shot * shot_len_of(0) + leak_end_of(0));
+      read_run(DRIFT_CORR0 + 16'(shot), 8, core_met);
+    end
+    while (traces_received == trace_received_base) read_run(STATUS, 6, core_met);
+    check_trace(0);
+    read_reg(ADC_GAIN_X, gain);
+    for (int i = 0; i < 4; i++) begin
+      write_reg(ADC_GAIN_X, gain);
+      read_run(ADC_STATUS, 5, reg_met);
+      wait_settings();
+    end
+    $display("status_read: %0d core and %0d reg domain reads lay between two different values", core_met, reg_met);
+    if (core_met == 0 || reg_met == 0) fail("the status reads met no update in one of the domains");
   endtask
 
   logic [31:0] held_value;
@@ -1123,6 +1308,7 @@ module cotdr_tb;
   endtask
 
   task automatic test_reset_adc();
+    int rises;
     logic [31:0] value;
     logic [31:0] voids;
     logic [31:0] lost;
@@ -1188,6 +1374,33 @@ module cotdr_tb;
     wait_settings();
     wait_trace_done();
     check_trace(1);
+
+    // A reg reset alone while pairs have been lost. The reg domain's copy restarts at 0, so the first
+    // transfer after the reset restates the adc domain's count and flags it, once.
+    begin_step("lost_reg_reset");
+    wait_idle();
+    core_period = 16.0;
+    #(3_000.0);
+    if ($value$plusargs("period_ns=%f", core_period) == 0) core_period = 7.352;
+    #(12_000.0);
+    read_reg(PAIRS_LOST, lost);
+    if (lost == 0) fail("no pairs lost with a slow core clock");
+    #(12_000.0);
+    expect_reg(PAIRS_LOST, lost);
+    write_reg(IRQ_STATUS, 32'hF);
+    check_irq(4'b0000);
+    pulse_reg_reset(4);
+    rises = irq_rises;
+    write_reg(IRQ_ENABLE, 32'h8);
+    #(1_000.0);
+    check_irq(4'b1000);
+    expect_reg(PAIRS_LOST, lost);
+    write_reg(IRQ_STATUS, 32'h8);
+    #(12_000.0);
+    check_irq(4'b0000);
+    expect_reg(PAIRS_LOST, lost);
+    if (irq_rises != rises + 1) fail($sformatf("reg_irq rose %0d times after the reg reset", irq_rises - rises));
+    $display("lost_reg_reset: %0d pairs lost, reg_irq rose %0d times after the reg reset", lost, irq_rises - rises);
   endtask
 
   task automatic test_reset_reg();
@@ -1225,6 +1438,7 @@ module cotdr_tb;
     logic [31:0] value;
     logic [15:0] address;
     real offset;
+    bit later;
     setup_case("consistency");
 
     // random start: register contents, plan words and traffic
@@ -1264,34 +1478,39 @@ module cotdr_tb;
       end
     end
 
-    // core reset at each point of a plan write and of a core register write
+    // Core reset at each point of a plan write, a core register write and a core register read. An
+    // access acknowledged after the core domain left reset was performed after it, so a write holds its
+    // value and a read sees the reset value. One acknowledged earlier completed before the reset, which
+    // then clears a written register, and a read returns the value from before.
     begin_step("core_cut");
     for (int i = 0; i < 32; i++) begin
-      offset = 0.5 + 5.3 * i;
+      cut_offset = 0.5 + 5.3 * i;
       address = PLAN + 16'($urandom_range(1023));
-      read_reg(address, old_value);
       read_reg(address ^ 16'h1, partner);
       new_value = $urandom;
-      cut_address = address;
-      cut_data = new_value;
-      cut_offset = offset;
-      cut_reset = 1;
-      cut_access();
-      read_reg(address, value);
-      if (value != old_value && value != new_value) begin
-        fail($sformatf("plan write cut by the core reset at %0.1f ns left 0x%08h (old 0x%08h, new 0x%08h)", offset,
-                       value, old_value, new_value));
-      end
+      cut_core_access(1'b1, address, new_value, later);
+      expect_reg(address, new_value);
       expect_reg(address ^ 16'h1, partner);
+
       new_value = 32'($urandom_range(1, 255));
-      cut_address = STEP_FIRST;
-      cut_data = new_value;
-      cut_access();
-      read_reg(STEP_FIRST, value);
-      if (value != 0 && value != new_value) begin
-        fail($sformatf("STEP_FIRST write cut by the core reset left 0x%08h", value));
+      cut_core_access(1'b1, STEP_FIRST, new_value, later);
+      expect_reg(STEP_FIRST, later ? new_value : 32'd0);
+
+      cut_core_access(1'b1, CTRL, 32'h2, later);
+      expect_reg(CTRL, later ? 32'h2 : 32'h0);
+
+      old_value = 32'($urandom_range(1, 67583));
+      write_reg(SHOT_LEN, old_value);
+      cut_core_access(1'b0, SHOT_LEN, '0, later);
+      if (cut_value !== (later ? 32'd67584 : old_value)) begin
+        fail($sformatf("SHOT_LEN read cut by the core reset at %0.1f ns gave 0x%08h, expected 0x%08h", cut_offset,
+                       cut_value, later ? 32'd67584 : old_value));
       end
+      expect_reg(SHOT_LEN, 32'd67584);
     end
+    $display("core_cut: of %0d cut accesses, %0d performed after the reset, %0d acknowledged during it, %0d before it",
+             cuts_after + cuts_captured + cuts_completed, cuts_after, cuts_captured, cuts_completed);
+    if (cuts_after == 0 || cuts_captured == 0) fail("the core resets did not fall on both sides of the acknowledge");
 
     // ADC reset at each point of a settings transfer
     begin_step("adc_cut");
@@ -1361,10 +1580,15 @@ module cotdr_tb;
     end
   endtask
 
+  real adc_stop_delay;
+
   task automatic test_settings();
     logic [31:0] value;
     logic [31:0] previous;
     logic [31:0] count;
+    logic [31:0] saved_x;
+    logic [31:0] saved_y;
+    bit caught;
     realtime started;
     int changes;
     setup_case("settings");
@@ -1376,7 +1600,8 @@ module cotdr_tb;
     wait_sample(200);
     dc_check(ADC_GAIN_X, program_value(0, ADC_GAIN_X));
 
-    // adc_clk stopped in shot 1
+    // adc_clk stopped in shot 1, where a status refresh has been acknowledged and waits for the
+    // acknowledge to fall. The stop is not aimed, so adc_clock_stopped_release aims at that phase.
     begin_step("adc_clock_stopped");
     wait_sample(shot_len_of(0) + 8);
     adc_clock_on = 1'b0;
@@ -1398,7 +1623,7 @@ module cotdr_tb;
     dc_check(ADC_GAIN_Y, program_value(1, ADC_GAIN_Y));
 
     // new gains in mid-traffic, one of them saturating
-    begin_step("settings_in_traffic");
+    begin_step("gains_mid_trace");
     wait_sample(2 * shot_len_of(0) + 4);
     run_segment(2);
     wait_sample(2 * shot_len_of(0) + 400);
@@ -1436,6 +1661,49 @@ module cotdr_tb;
     start_trace(1);
     wait_trace_done();
     check_trace(1);
+
+    // adc_clk stopped later and later after a gain write, until it stops in the transfer's release
+    // phase: the transfer has been acknowledged, so SETTINGS_PENDING is clear, and the acknowledge
+    // cannot fall, so ADC_CLK_MISSING is set. Earlier stops leave the request unanswered (0x3), later
+    // ones find the transfer complete (0x0).
+    begin_step("adc_clock_stopped_release");
+    read_reg(ADC_GAIN_X, saved_x);
+    read_reg(ADC_GAIN_Y, saved_y);
+    caught = 1'b0;
+    for (int delay = 0; delay < 24 && !caught; delay++) begin
+      write_reg(IRQ_STATUS, 32'hF);
+      adc_stop_delay = 20.0 + 8.0 * delay;
+      fork
+        write_reg(ADC_GAIN_X, saved_x);
+        begin
+          wait (reg_ack === 1'b1);
+          #(adc_stop_delay);
+          adc_clock_on = 1'b0;
+        end
+      join
+      repeat (70) @(posedge reg_clk);
+      read_reg(ADC_STATUS, value);
+      $display("adc_clk stopped %0.1f ns after the write: ADC_STATUS 0x%0h", adc_stop_delay, value);
+      if (value[2:0] == 3'h2) begin
+        caught = 1'b1;
+        check_irq(4'b0100);
+        write_reg(ADC_GAIN_Y, saved_y ^ 32'h00AA);
+        expect_reg(ADC_STATUS, 32'h3, 32'h7);
+        repeat (70) @(posedge reg_clk);
+        expect_reg(ADC_STATUS, 32'h3, 32'h7);
+      end else if (value[2:0] != 3'h3 && value[2:0] != 3'h0) begin
+        fail($sformatf("ADC_STATUS 0x%0h with adc_clk stopped", value));
+      end
+      adc_clock_on = 1'b1;
+      wait_settings();
+      expect_reg(ADC_STATUS, 32'h0, 32'h7);
+    end
+    if (!caught) fail("adc_clk never stopped in a transfer's release phase");
+    check_irq(4'b0100);
+    write_reg(IRQ_STATUS, 32'h4);
+    check_irq(4'b0000);
+    write_reg(ADC_GAIN_Y, saved_y);
+    wait_settings();
 
     settings_race();
   endtask
@@ -1494,13 +1762,14 @@ module cotdr_tb;
     check_trace(0);
     expect_reg(TRACE_COUNT, 32'd1);
 
-    begin_step("timing_in_trace");
+    begin_step("timing_next_trace");
     start_trace(1);
     wait_trace_done();
     check_trace(1);
     expect_reg(TRACE_COUNT, 32'd2);
 
     plan_race(2);
+    run_at_idle();
   endtask
 
   task automatic test_stall();
@@ -1573,34 +1842,190 @@ module cotdr_tb;
     end
   endtask
 
-  // The sequencer reads the plan on the core_clk edge on which probe_trigger rises. A plan access raised
-  // after reg_clk edge R reaches the SRAM about four core_clk cycles after R + 2 reg_clk periods, so each
-  // access is raised from the reg_clk edge that brings it nearest the next shot's read.
+  // The sequencer reads the plan at the core_clk rise at which probe_trigger rises. A plan access raised
+  // after reg_clk rise R reaches the SRAM about four core_clk cycles after R + 2 reg_clk periods, so each
+  // access is raised from the reg_clk rise that brings it nearest the next shot's read. By turns it writes
+  // the word being read with its own value, reads that word, or writes a word of step 200 and reads it
+  // back, so that the trace and the access's own words show what each side got. Whether an access met
+  // the read follows from the crossing timing of the register port, which the rise of its reg_ack must
+  // match. The cycle that a met access waits does not move reg_ack at these clock periods, since its
+  // acknowledge stays between the same two reg_clk rises.
+  int plan_met = 0;
+  int plan_unjudged = 0;
+
+  task automatic plan_check(realtime raised, realtime acked, realtime read_at);
+    realtime first_try;
+    realtime performed;
+    realtime expected;
+    bit met;
+    edge_near = 1'b0;
+    first_try = rise_after(1'b1, core_performs(raised), 1);
+    met = first_try > 0.0 && (first_try - read_at < 0.001 && read_at - first_try < 0.001);
+    performed = met ? rise_after(1'b1, first_try, 1) : first_try;
+    expected = ack_at(rise_after(1'b1, performed, 3));
+    if (first_try < 0.0 || expected < 0.0) begin
+      fail("clock history too short to judge a plan access");
+    end else if (edge_near) begin
+      plan_unjudged++;
+    end else if (acked - expected > 0.001 || expected - acked > 0.001) begin
+      fail($sformatf("plan access raised at %0.3f ns acknowledged at %0.3f ns, the crossing timing gives %0.3f ns (read at %0.3f ns)",
+                     raised, acked, expected, read_at));
+    end else if (met) begin
+      plan_met++;
+    end
+  endtask
+
   task automatic plan_race(int trace);
     realtime predicted;
     realtime aim;
     realtime launch;
+    realtime raised;
+    realtime acked;
     logic [15:0] address;
+    logic [31:0] word;
     logic [31:0] value;
+    int segment;
+    int step;
+    int tone;
+    int kind;
+    int aimed;
     begin_step("plan_race");
-    start_trace(trace);
-    for (int shot = 1; shot < shots_of(trace); shot++) begin
-      wait_rises(trace_rise_base + shot, 20_000.0);
-      predicted = rise_time[(trace_rise_base + shot - 1) % 1024] + shot_len_of(trace) * ADC_PERIOD;
-      aim = predicted - 4.25 * core_period - 2.0 * REG_PERIOD;
-      launch = reg_rise_time + REG_PERIOD * $floor((aim - reg_rise_time) / REG_PERIOD + 0.5);
-      if (launch < $realtime + 2.0) begin
-        fail($sformatf("shot %0d: too late to aim at its plan read", shot));
-        continue;
+    segment = trace_field(trace, 11);
+    aimed = 0;
+    for (int round = 0; round < 3; round++) begin
+      start_trace(trace);
+      for (int shot = 1; shot < shots_of(trace); shot++) begin
+        wait_rises(trace_rise_base + shot, 20_000.0);
+        predicted = rise_time[(trace_rise_base + shot - 1) % 1024] + shot_len_of(trace) * ADC_PERIOD;
+        aim = predicted - 4.25 * core_period - 2.0 * REG_PERIOD;
+        launch = reg_rise_time + REG_PERIOD * $floor((aim - reg_rise_time) / REG_PERIOD + 0.5);
+        if (launch < $realtime + 2.0) begin
+          fail($sformatf("shot %0d: too late to aim at its plan read", shot));
+          continue;
+        end
+        step = step_of(trace, shot + 1);
+        tone = (shot + round) % 4;
+        address = PLAN + 16'(4 * step + tone);
+        word = program_value(segment, address);
+        kind = (shot + round) % 3;
+        #(launch - 2.0 - $realtime);
+        case (kind)
+          0: write_reg(address, word);
+          1: begin
+            read_reg(address, value);
+            if (value !== word) fail($sformatf("shot %0d: plan read of 0x%04h gave 0x%08h, expected 0x%08h", shot, address, value, word));
+          end
+          default: write_reg(PLAN + 16'(4 * 200 + tone), word ^ 32'h0001_0000);
+        endcase
+        raised = port_started;
+        acked = ack_rise_time;
+        aimed++;
+        if (kind == 2) expect_reg(PLAN + 16'(4 * 200 + tone), word ^ 32'h0001_0000);
+        wait_rises(trace_rise_base + shot + 1, 20_000.0);
+        plan_check(raised, acked, probe_rise_at);
       end
-      #(launch - 2.0 - $realtime);
-      address = PLAN + 16'(4 * 200 + shot % 4);
-      value = $urandom;
-      write_reg(address, value);
-      expect_reg(address, value);
+      wait_trace_done();
+      check_trace(trace);
     end
-    wait_trace_done();
-    check_trace(trace);
+    $display("plan_race: %0d of %0d aimed accesses met the sequencer's read, %0d not judged", plan_met, aimed,
+             plan_unjudged);
+    if (plan_met == 0) fail("no plan access met the sequencer's read");
+  endtask
+
+  // RUN cleared as the final word of a trace is accepted. The sequencer is idle from the next core_clk
+  // rise and starts another trace only if RUN is still 1 after that rise. The write's own rise comes
+  // from the crossing timing of the register port, which its reg_ack confirms.
+  int traces_base;
+  real release_delay;
+
+  task automatic run_at_idle();
+    logic [31:0] bin_count;
+    realtime raised;
+    realtime acked;
+    realtime effect;
+    realtime idle_from;
+    realtime expected;
+    int traces;
+    int rises;
+    bit started;
+    bit predicted;
+    bit judged;
+    int starts;
+    int stops;
+    int unjudged;
+    begin_step("run_at_idle");
+    wait_idle();
+    write_reg(SHOTS, 32'd1);
+    read_reg(BINS, bin_count);
+    starts = 0;
+    stops = 0;
+    unjudged = 0;
+    ready_mode = 3;
+    for (int i = 0; i < 24; i++) begin
+      hold_final = 1'b1;
+      expect_words = 6 * int'(bin_count[10:0]);
+      traces = traces_received;
+      write_reg(CTRL, 32'h1);
+      fork
+        wait (trace_valid === 1'b1 && words_in_trace == expect_words - 1);
+        #(50_000.0);
+      join_any
+      disable fork;
+      if (trace_valid !== 1'b1) begin
+        fail("no final word offered");
+        break;
+      end
+      release_delay = 8.0 * i;
+      fork
+        write_reg(CTRL, 32'h0);
+        begin
+          #(release_delay);
+          hold_final = 1'b0;
+        end
+      join
+      raised = port_started;
+      acked = ack_rise_time;
+      traces_base = traces;
+      fork
+        wait (traces_received > traces_base);
+        #(5_000.0);
+      join_any
+      disable fork;
+      if (traces_received == traces) fail("final word not accepted");
+      rises = last_word_rises;
+      #(20.0);
+      edge_near = 1'b0;
+      effect = core_performs(raised);
+      idle_from = rise_after(1'b1, last_word_time, 1);
+      expected = ack_at(rise_after(1'b1, effect, 1));
+      judged = !(effect < 0.0 || idle_from < 0.0 || expected < 0.0 || edge_near);
+      predicted = effect - idle_from > 0.001;
+      if (effect < 0.0 || idle_from < 0.0 || expected < 0.0) fail("clock history too short to judge the RUN write");
+      else if (edge_near) unjudged++;
+      else if (acked - expected > 0.001 || expected - acked > 0.001) begin
+        fail($sformatf("CTRL write acknowledged at %0.3f ns, the crossing timing gives %0.3f ns", acked, expected));
+      end
+
+      #(1_500.0);
+      started = probe_rises > rises;
+      if (judged && started != predicted) begin
+        fail($sformatf("RUN cleared at %0.3f ns, sequencer idle from %0.3f ns, trace started %b", effect, idle_from,
+                       started));
+      end
+      if (started) begin
+        starts++;
+        wait_traces(traces + 2, 50_000.0);
+        if (traces_received != traces + 2) fail("the trace started at the return to idle was not streamed");
+        #(2_000.0);
+        if (probe_rises != rises + 1) fail("more than one trace after RUN was cleared");
+      end else begin
+        stops++;
+      end
+      expect_reg(STATUS, 32'h0);
+    end
+    ready_mode = 0;
+    $display("run_at_idle: %0d returns to idle started another trace, %0d did not, %0d not judged", starts, stops, unjudged);
+    if (starts == 0 || stops == 0) fail("the RUN writes did not straddle the return to idle");
   endtask
 
   // SETTINGS_PENDING clears only once the adc domain holds every word written before
