@@ -133,10 +133,14 @@ utl::info FLW 515 "$advanced SRAM clock delay buffers taken out"
 # At the top the setup repair stops with RSZ-0074 on a net whose global route misses
 # one of its pins, also on a global route made afresh. Such a net is left alone and the
 # repair runs again, up to eco_setup_attempts times. A second attempt that removed
-# buffers crashed in the resizer (top-2), so later attempts keep every buffer.
+# buffers crashed in the resizer (top-2), so later attempts keep every buffer, and
+# with eco_setup_keep_buffers so does the first (a crash in the first one on top-3).
 proc repair_setup {args} {
-  global eco_setup_attempts
+  global eco_setup_attempts eco_setup_keep_buffers
   set keep_buffers {}
+  if {[info exists eco_setup_keep_buffers] && $eco_setup_keep_buffers} {
+    set keep_buffers -skip_buffer_removal
+  }
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {tee -variable output [list repair_timing -setup {*}$args {*}$keep_buffers -verbose]} message]} return
     set keep_buffers -skip_buffer_removal

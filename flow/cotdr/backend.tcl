@@ -59,6 +59,9 @@ set eco_setup_margin 0.0
 set eco_setup_attempts 10
 set eco_global_route 1
 set eco_setup_buffering 1
+# The resizer's buffer removal crashed (signal 11) in the first setup repair of run
+# top-3, so every setup repair on the routed top keeps its buffers.
+set eco_setup_keep_buffers 1
 
 # SRAM inputs over this slew at the slow corner after hold repair get a buffer
 set eco_sram_input_slew 0.50
