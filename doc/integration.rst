@@ -7,7 +7,9 @@ timing that the block needs at its pins, and the ADC capture margins per lane.
 The function, ports and timing rules are those of the Uxbridge-COTDR
 specification and its interface specification. The figures are measured on the
 routed top of run top-2 with the signed-off partition of run backend-4, flat
-across the hierarchy.
+across the hierarchy, except the ADC capture figures and the generated tables
+at the end, which come from run top-3 (the current RTL, with the partition of
+run signoff-clean). Neither top is signed off.
 
 Clocks and insertion
 --------------------
@@ -167,35 +169,36 @@ D pin minus the clock arrival at its clock pin, each the mean of its early and
 late arrival. Lane skew is the spread of the lane offsets over the 24 lanes at
 one corner.
 
-.. list-table:: ADC capture summary (ns)
+.. list-table:: ADC capture summary, run top-3 (ns)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - worst setup slack over the lanes
-     - 4.809
-     - 4.748
+     - 4.674
+     - 4.688
    * - worst hold slack over the lanes
-     - 0.432
-     - 0.741
+     - 0.407
+     - 0.746
    * - clock arrival at the capture flops
-     - 1.355 to 1.358
-     - 0.556 to 0.558
+     - 1.329 to 1.349
+     - 0.537 to 0.550
    * - lane skew
-     - 0.060
-     - 0.018
+     - 0.169
+     - 0.055
 
-At its pins the block needs each ADC lane stable from 0.307 ns before to
-0.435 ns after each ``adc_clk`` rise at the ``adc_clk`` pin. Both figures are
-the largest over the 24 lanes and the slow and fast corners, and they contain
-the clock uncertainty of the constraints. The block therefore accepts lane data
-that changes between 0.435 ns and 9.693 ns after a rise, which contains the
-ADC's 1.0 to 5.0 ns with 0.565 ns to spare before and 4.693 ns after. The times
-count from the clock at the pin. The slacks in the lane table also count the
-driving cell that the constraints put on ``adc_clk`` (0.133 ns at the slow
-corner), and are larger on the hold side and smaller on the setup side by that
-delay. The statement table among the tables at the end gives each corner.
+At its pins the block needs each ADC lane stable from 0.485 ns before to
+0.414 ns after each ``adc_clk`` rise at the ``adc_clk`` pin (run top-3). Both
+figures are the largest over the 24 lanes and the slow and fast corners, and
+they contain the clock uncertainty of the constraints. The block therefore
+accepts lane data that changes between 0.414 ns and 9.515 ns after a rise,
+which contains the ADC's 1.0 to 5.0 ns with 0.586 ns to spare before and
+4.515 ns after. The times count from the clock at the pin. The slacks in the
+lane table also count the driving cell that the constraints put on
+``adc_clk``, and are larger on the hold side and smaller on the setup side by
+that delay. The statement table among the tables at the end gives each
+corner. On run top-2 the block needed 0.307 ns before and 0.435 ns after.
 
 Hand-off views
 --------------

@@ -163,6 +163,36 @@ the placed standard-cell area.
      - n/a
      - 38,146 (placed)
      - 571,278 (placed)
+   * - signoff-clean-2
+     - 6aecdc2
+     - tone_channel
+     - sign-off, SIGNOFF PASS
+     - +0.079 / 0 (sign-off)
+     - +0.016 (sign-off)
+     - 0
+     - 0
+     - 31,628
+     - 520,263
+   * - signoff-clean-2
+     - 6aecdc2
+     - cotdr
+     - detailed route, 642 violations left
+     - -0.639 / -52.513 (global route)
+     - -0.154 (global route)
+     - 0
+     - 642
+     - 36,159 (placed)
+     - n/a
+   * - top-3
+     - f03a317
+     - cotdr
+     - final (flow report)
+     - -0.945 / -7.353 (final)
+     - +0.028 (final)
+     - 0
+     - 0
+     - 35,851 (placed)
+     - 550,669 (placed)
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -174,7 +204,11 @@ register names.
 The top's trials ran on the outline of place-2. signoff-clean is one
 ``make signoff`` from a clean clone at 8 OpenROAD threads, the first on the
 kit's Liberty at sign-off and the first with the retimed drift tracker; its
-top stopped in global routing (2026-12-26-make-signoff.rst).
+top stopped in global routing (2026-12-26-make-signoff.rst). signoff-clean-2
+is the second such run, whose top failed detailed routing
+(2026-12-26-make-signoff-2.rst). top-3 was built at 6 OpenROAD threads in a
+trial's build folder on the partition of signoff-clean, from the placement
+with the pin group escapes (2026-12-26-top-3.rst).
 
 Records
 -------
@@ -202,6 +236,12 @@ Records
   parts, the retimed tracker's placement trials and the clock skew trials.
 * 2026-12-26-make-signoff.rst: ``make signoff`` from a clean clone of 1adef16,
   the partition signed off and the retimed top stopped in global routing.
+* 2026-12-26-top-3.rst: the top's global-route overflow traced to its layer
+  adjustments and the band's density, the CORDIC stage's sign path, the
+  placement trials and the routed top-3.
+* 2026-12-26-make-signoff-2.rst: the second ``make signoff`` from a clean
+  clone, the partition signed off again and the top stopped in detailed
+  routing.
 
 RTL freeze
 ----------
