@@ -177,6 +177,57 @@ fix is on this net and the spine's mouth: buffering it in the repair on
 extracted parasitics, and holding the spine's mouth as the pin group escapes
 are held.
 
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/cotdr.toml -j 4`` was run on the routed top-3, with the
+top testbench of commit 21b0b91, without ``--record``. By landing it had
+passed lock, design, size, structure, equiv, grid, antenna, parasitics,
+electrical, corners, placement, crossings, power, macros, routing, ir,
+bench, clocks, constrained, sdc, exceptions and coverage, and reported slack
+open:
+
+::
+
+    OPEN  slack        35 of 36 items passed, 415 s
+            fail setup/func/slow_1p08V_125C: -1.3379 ns (at least 0), u_drift_tracker.pick_a_diff[10]$_DFF_P_/Q to u_drift_tracker.real_high[22]$_DFF_P_/D; 67 of 8855 endpoints miss, by 15.28 ns in all
+
+Its DRC, LVS, gate-level simulation, mutants and RTL checks had not finished,
+so no verdict of the run exists. From its timing reports: setup +1.666 and
++2.391 ns at the typical and fast corners, hold +0.091, +0.020 and +0.176 ns
+(typical, fast, slow), and shift setup +0.454 ns at the slow corner.
+
+The project's own checks on top-3 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - func slow fails, -1.338 ns setup over 67 endpoints and +0.156 ns
+       hold; func fast (+2.388 / +0.016 ns), shift slow (+0.454 / +0.156 ns)
+       and shift fast pass; every path across a partition boundary passes
+   * - clock insertion and skew
+     - core_clk insertion 3.639 / 1.716 ns (slow / fast); each partition
+       0.512 / 0.212 ns; over the block 1.041 ns at the slow corner, over
+       0.8 ns, and 0.504 ns fast
+   * - ADC capture
+     - passes; adc_clk insertion 1.426 / 0.583 ns, lane skew 0.169 /
+       0.055 ns, pin statement 0.485 ns setup and 0.414 ns hold
+   * - scan shift
+     - passes on all 20 chains
+   * - outline, channel, TopMetal2
+     - pass (channel 29.76 um, no cells)
+   * - static IR drop on the chip grid
+     - top 0.599% VDD and 0.259% VSS (limit 1.0%), partition in the top
+       0.342% and 0.163% (limit 2.0%)
+   * - four-state simulation
+     - passes
+
+The IR drop check read the top's power table of this sign-off run and the
+partition's of signoff-clean-2.
+
 Not run or not checked
 ----------------------
 
