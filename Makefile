@@ -84,6 +84,12 @@ backend_scripts = flow/common.tcl flow/rc.tcl flow/timing.tcl flow/$(1)/settings
   constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 run_stage = $(2) LEVEL=$(1) $(OPENROAD) $(3) > build/$(1)/logs/$(4).log 2>&1 || { tail -n 30 build/$(1)/logs/$(4).log; exit 1; }
 
+# Rounds of timing repair on the routed database, each on parasitics extracted from
+# the round before. At the top the first round's reroute detoured nets around the
+# band's crowded corners (run top-3), which a second round sees and mends.
+eco_rounds_tone_channel := 1
+eco_rounds_cotdr := 2
+
 define backend
 build/$(1)/5_1_cts.odb: build/$(1)/4_place.checked $(call stamp,$(1)/5_1_cts,flow/cts.tcl $(wildcard flow/$(1)/clock_trunk.tcl) $(call backend_scripts,$(1)))
 	$(call run_stage,$(1),,flow/cts.tcl,5_1_cts)
@@ -103,9 +109,12 @@ build/$(1)/6_1_grt.odb: build/$(1)/5_cts.odb $(call stamp,$(1)/6_1_grt,flow/grt.
 build/$(1)/6_2_route.odb: build/$(1)/6_1_grt.odb $(call stamp,$(1)/6_2_route,flow/drt.tcl)
 	$(call run_stage,$(1),,flow/drt.tcl,6_2_route)
 
-build/$(1)/6_3_eco.odb: build/$(1)/6_2_route.odb $(call stamp,$(1)/6_3_eco,flow/eco.tcl flow/extract.tcl)
+build/$(1)/6_3_eco.odb: build/$(1)/6_2_route.odb $(call stamp,$(1)/6_3_eco,flow/eco.tcl flow/extract.tcl $(wildcard flow/$(1)/eco.tcl))
 	$(call run_stage,$(1),CHECKPOINT=build/$(1)/6_2_route.odb SPEF=build/$(1)/6_2_route.spef,flow/extract.tcl,6_3_extract)
-	$(call run_stage,$(1),,flow/eco.tcl,6_3_eco)
+	$(if $(filter 1,$(eco_rounds_$(1))),$(call run_stage,$(1),,flow/eco.tcl,6_3_eco),
+	$(call run_stage,$(1),ECO_OUT=6_3_eco_1,flow/eco.tcl,6_3_eco_1)
+	$(call run_stage,$(1),CHECKPOINT=build/$(1)/6_3_eco_1.odb SPEF=build/$(1)/6_3_eco_1.spef,flow/extract.tcl,6_3_extract_2)
+	$(call run_stage,$(1),ECO_IN=6_3_eco_1,flow/eco.tcl,6_3_eco))
 
 build/$(1)/7_final.odb build/$(1)/7_final.gds &: build/$(1)/6_3_eco.odb $(call stamp,$(1)/7_final,flow/final.tcl flow/gds.py)
 	$(call run_stage,$(1),,flow/final.tcl,7_final)

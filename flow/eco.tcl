@@ -24,21 +24,50 @@ proc scaled_spef {source target scale} {
   close $input
   close $output
 }
+# A level may repair in more than one round: each round reads the database of the one
+# before and the parasitics extracted from it, and the last one writes 6_3_eco.
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "6_2_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "6_3_eco"}]
 foreach {corner scale} {slow 1.12 fast 0.88} {
-  scaled_spef $build/6_2_route.spef $build/6_3_eco_$corner.spef $scale
+  scaled_spef $build/$eco_in.spef $build/${eco_out}_$corner.spef $scale
 }
-load_mode $build/6_2_route.odb func {
-  read_spef -corner func_slow $build/6_3_eco_slow.spef
-  read_spef -corner func_fast $build/6_3_eco_fast.spef
+load_mode $build/$eco_in.odb func {
+  read_spef -corner func_slow $build/${eco_out}_slow.spef
+  read_spef -corner func_fast $build/${eco_out}_fast.spef
 }
 routing_layers
 set_dont_use $dont_use
 
+proc worst_hold {scene} {
+  set worst 1e9
+  foreach path [find_timing_paths -scenes $scene -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# level steps
+# after_repair runs once the repairs are done, and place_changed legalizes the cells
+# that they added or resized. A level may give a flow/LEVEL/eco.tcl that replaces
+# either.
+proc after_repair {} {}
+proc place_changed {before orient_before} {
+  global detail_place_args
+  detailed_placement -incremental {*}$detail_place_args
+}
+if {[file exists $flow_dir/$level/eco.tcl]} {
+  source $flow_dir/$level/eco.tcl
+}
+
 set block [ord::get_db_block]
 set before [dict create]
+set orient_before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set orient_before [$inst getName] [$inst getOrient]
 }
+utl::info FLW 519 "[format {worst setup %.3f ns, hold %.3f ns (slow) and %.3f ns (fast) before repair} \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [worst_hold func_slow] [worst_hold func_fast]]"
 
 # repair
 # Hold first and without giving up setup, then setup by sizing and pin swaps only. A
@@ -50,7 +79,7 @@ if {$eco_global_route} {
   dict for {layer adjustment} $grt_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -congestion_report_file $build/6_3_eco_congestion_start.rpt
+  global_route -congestion_report_file $build/${eco_out}_congestion_start.rpt
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
@@ -161,6 +190,8 @@ if {[info exists eco_setup_buffering] && $eco_setup_buffering &&
     [sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
   repair_setup -setup_margin $eco_setup_margin -max_buffer_percent 2
 }
+after_repair
+
 # SRAM outputs
 # The SRAMs' outputs may drive 64 fF. On run top-2 a plan SRAM output reached 65.3 fF
 # in sign-off, so at the top every SRAM output whose load at the slow corner is over
@@ -190,7 +221,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 518 "$output_buffers SRAM outputs buffered for load"
 
-detailed_placement -incremental {*}$detail_place_args
+place_changed $before $orient_before
 orient_to_rows
 check_placement -verbose
 
@@ -211,28 +242,33 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 501 "$changed cells new, moved or resized"
-global_route -end_incremental -congestion_report_file $build/6_3_eco_congestion.rpt
+if {!$changed} {
+  utl::info FLW 522 "nothing to route again"
+  save_checkpoint $build/$eco_out.odb
+  exit
+}
+global_route -end_incremental -congestion_report_file $build/${eco_out}_congestion.rpt
 global_connect
 
-detailed_route -output_drc $build/6_3_eco_drc.rpt {*}$drt_args
+detailed_route -output_drc $build/${eco_out}_drc.rpt {*}$drt_args
 
 # antennas
 # On run top-2 the reroute after the one round of antenna repair left a net over the
 # ratio, so the rounds go on as after detailed routing.
 for {set round 0} {1} {incr round} {
-  set violations [check_antennas -report_file $build/6_3_eco_antennas.rpt]
+  set violations [check_antennas -report_file $build/${eco_out}_antennas.rpt]
   if {!$violations || $round == $drt_antenna_rounds} break
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
   global_connect
-  detailed_route -output_drc $build/6_3_eco_drc.rpt {*}$drt_args
+  detailed_route -output_drc $build/${eco_out}_drc.rpt {*}$drt_args
 }
-set report [open $build/6_3_eco_drc.rpt]
+set report [open $build/${eco_out}_drc.rpt]
 set markers [regexp -all {violation type} [read $report]]
 close $report
 if {$markers > $drt_violations_allowed} {
-  utl::error FLW 502 "$markers routing violations remain, see $build/6_3_eco_drc.rpt"
+  utl::error FLW 502 "$markers routing violations remain, see $build/${eco_out}_drc.rpt"
 } elseif {$markers} {
-  utl::warn FLW 512 "$markers routing violations left for sign-off, see $build/6_3_eco_drc.rpt"
+  utl::warn FLW 512 "$markers routing violations left for sign-off, see $build/${eco_out}_drc.rpt"
 }
 
-save_checkpoint $build/6_3_eco.odb
+save_checkpoint $build/$eco_out.odb

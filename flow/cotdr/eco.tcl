@@ -1,0 +1,54 @@
+# Placement of the cells that the routed-database repair adds or resizes at the top,
+# sourced by flow/eco.tcl in place of its plain legalization.
+#
+# On run top-3 the legalizer made room for 217 new and resized cells in the crowded
+# band by moving 52 others over 10 um, a clock buffer by 101 um, and resized cells up
+# to 52 um, so that the routes made afresh no longer matched the timing that the repair
+# had seen, and setup went from -0.065 ns by the repair's estimate to -1.338 ns at
+# sign-off. Here every cell that the repair left alone is held in place while the new
+# and resized ones are legalized, and a resized cell that would move more than
+# eco_resize_move um takes back its former size and place.
+set eco_resize_move 15.0
+
+proc hold_unchanged {before} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED" ||
+        [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+  return $held
+}
+
+proc place_changed {before orient_before} {
+  global detail_place_args eco_resize_move
+  set block [ord::get_db_block]
+  set held [hold_unchanged $before]
+  detailed_placement -incremental {*}$detail_place_args
+  set reverted 0
+  set units [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] location master
+    if {[[$inst getMaster] getName] eq $master} continue
+    lassign $location x0 y0
+    lassign [$inst getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) <= $eco_resize_move * $units} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocation $x0 $y0
+    $inst setOrient [dict get $orient_before $name]
+    incr reverted
+  }
+  utl::info FLW 520 "$reverted resized cells took back their size and place"
+  if {$reverted} {
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    set held [hold_unchanged $before]
+    detailed_placement -incremental {*}$detail_place_args
+  }
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  utl::info FLW 521 [format "worst setup %.3f ns, hold %.3f ns (slow) and %.3f ns (fast) after placement" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [worst_hold func_slow] [worst_hold func_fast]]
+}
