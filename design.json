@@ -50,7 +50,8 @@
     "data": ["tests/cases/top"],
     "seconds": 12,
     "plusargs": ["+test=workload", "+test=consistency", "+test=drift", "+test=reset_core", "+test=reset_adc",
-                 "+test=reset_reg", "+test=reset_sweep", "+test=settings", "+test=collisions", "+test=stall"]
+                 "+test=reset_reg", "+test=reset_sweep", "+test=settings", "+test=collisions", "+test=stall",
+                 "+test=drift_void"]
   },
   "spec": "doc/plan.rst",
   "model": "model/top.py",

@@ -389,12 +389,14 @@ that make it fail, and says what is still open.
        core-domain and 4 reg-domain reads lay between two different values,
        none a mix, and it fails when one read is corrupted in the testbench.
    * - DR21
-     - A pair is lost in the second half of a leak-through window. The
-       resulting void seems to let ``drift_meas`` send a measurement from the
-       cut-short window, since pairs still arrive while the sequencer
-       restarts and only a shot start suppresses the measurement. Found by
-       reading the RTL, not simulated.
+     - A pair is lost in the second half of a leak-through window. The pairs
+       read while the sequencer restarts still reach the partitions without
+       a shot start, so ``drift_meas`` ends the cut-short window and sends a
+       measurement, which changed all four corrections (``DRIFT_CORR0`` read
+       0xff71b700 instead of 0) and 31 of 48 words of the restarted trace.
      - medium
-     - Not yet decided; it needs a run that loses a pair inside the window
-       first.
-     - not covered
+     - The sequencer flags its restart, and the top passes no pair to the
+       partitions while the flag is set. The specification states the
+       outcome. The run failed on the RTL before the change with 12 errors
+       and passes after it.
+     - ``drift_void/lost_in_window``

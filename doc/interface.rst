@@ -639,6 +639,12 @@ what holds for either order.
      - The trace restarts from its first shot, ``VOID_COUNT`` counts it and
        ``SHOT_VOID`` is set.
      - ``reset_adc/adc_void_in_shot``, ``reset_sweep/fifo_resets``
+   * - void in the second half of a leak-through window with ``DRIFT_EN``
+       set
+     - The cut-short window gives no drift measurement, ``DRIFT_CORR0`` to
+       ``DRIFT_CORR3`` keep their values, and the restarted trace matches
+       the model.
+     - ``drift_void/lost_in_window``
    * - void between traces, while a started trace waits for its first pair,
        or during the readout
      - Only ``SHOT_VOID`` is set. A waiting trace starts with the first pair

@@ -166,7 +166,7 @@ frequency register 2 cycles after the settle pair enters, which leaves 6
 cycles to spare (3 at the loop's limit of 23). Pairs
 between its arrival and the settle sample reach no bin and no measurement.
 Before the first shot of a trace, while no shot runs, the NCO advances by ``F``
-on every pair.
+on every pair that reaches the partition.
 
 The phase index ``p = phi[31:22]`` gives quadrant ``q = p[9:8]`` and position
 ``i = p[7:0]``. The table holds ``T[i] = round(2047 * sin(pi/2 * (i + 0.5) /
@@ -420,7 +420,11 @@ the trace in progress finish.
 A void restarts the trace in progress from its first shot, which overwrites
 the bins instead of adding to them, so no voided shot leaves power in any bin.
 A void is caused by a reset of the ADC side of the FIFO and by a lost pair.
-It sets ``SHOT_VOID`` and counts in ``VOID_COUNT``. A core reset ends the
+It sets ``SHOT_VOID`` and counts in ``VOID_COUNT``. The pairs read during the
+three cycles in which the sequencer restarts reach no partition, so a
+leak-through window that the void cuts short ends on the restarted shot's
+start and gives no drift measurement. Corrections from complete windows of the
+voided shots are kept. A core reset ends the
 trace in progress with the rest of the core domain and raises no void. A void while no shot of a
 trace has started (between traces, or while a started trace still waits for
 its first pair) only sets the flag.

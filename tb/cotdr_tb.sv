@@ -1234,6 +1234,66 @@ module cotdr_tb;
     if (core_met == 0 || reg_met == 0) fail("the status reads met no update in one of the domains");
   endtask
 
+  // One pair lost while the sequencer is in the second half of shot 0's leak-through window, with
+  // pairs still arriving as the void restarts the trace. An ADC reset early in the restarted shot
+  // then realigns the stream, so the trace can be checked against the model from zero corrections.
+  task automatic test_drift_void();
+    logic [31:0] lost;
+    logic [31:0] corr [4];
+    real nominal;
+    realtime restarted;
+    int first_rise;
+    setup_case("drift");
+    ready_mode = 1;
+    ready_percent = 80;
+    begin_step("lost_in_window");
+    start_trace(0);
+
+    // A 130 ns low phase of core_clk, two samples into the second half, fills the FIFO and drops
+    // exactly one pair (sample 158). The void reaches the sequencer at sample 146 of the same half.
+    nominal = core_period;
+    wait_sample(trace_field(0, 4) + trace_field(0, 5) + 2);
+    @(posedge core_clk);
+    #1.0;
+    core_period = 260.0;
+    @(negedge core_clk);
+    #1.0;
+    core_period = nominal;
+
+    // restarted shot, one pair lost
+    wait_rises(trace_rise_base + 2, 2_000.0);
+    if (probe_rises != trace_rise_base + 2) begin
+      fail($sformatf("%0d probe_trigger rises after the lost pair, expected 2", probe_rises - trace_rise_base));
+    end
+    restarted = $realtime;
+    refresh_adc_status();
+    read_reg(PAIRS_LOST, lost);
+    if (lost !== 32'd1) fail($sformatf("PAIRS_LOST %0d, expected 1", lost));
+
+    // ADC held in reset before the restarted shot reaches its window
+    adc_rst_n = 1'b0;
+    if ($realtime - restarted > (trace_field(0, 4) - 32) * ADC_PERIOD) begin
+      fail($sformatf("ADC reset %0.1f ns after the restarted shot began", $realtime - restarted));
+    end
+    repeat (4) @(posedge adc_clk);
+
+    // no measurement from the cut window
+    expect_reg(DRIFT_LATENCY, 32'd0);
+    read_corrections(corr);
+    for (int t = 0; t < 4; t++) begin
+      if (corr[t] !== 32'd0) fail($sformatf("DRIFT_CORR%0d 0x%08h after the void in the second half", t, corr[t]));
+    end
+    expect_reg(VOID_COUNT, 32'd2);
+
+    // realigned trace against the model
+    first_rise = probe_rises;
+    release_adc_reset();
+    wait_trace_done();
+    check_trace(0, 1'b1, first_rise);
+    expect_reg(VOID_COUNT, 32'd2);
+    check_irq(4'b1011);
+  endtask
+
   logic [31:0] held_value;
   realtime held_release;
 
@@ -2291,6 +2351,7 @@ module cotdr_tb;
       "workload": test_workload();
       "consistency": test_consistency();
       "drift": test_drift();
+      "drift_void": test_drift_void();
       "reset_core": test_reset_core();
       "reset_adc": test_reset_adc();
       "reset_reg": test_reset_reg();

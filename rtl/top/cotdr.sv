@@ -191,6 +191,8 @@ module cotdr (
   logic        trace_done;
   logic        void_seen;
   logic        void_restart;
+  logic        restarting;
+  logic        broadcast_valid;
 
   logic [3:0][31:0] drift_corr;
 
@@ -326,10 +328,16 @@ module cotdr (
     .busy            (busy),
     .readout         (readout),
     .void_seen       (void_seen),
-    .void_restart    (void_restart)
+    .void_restart    (void_restart),
+    .restarting      (restarting)
   );
 
   // broadcast to the partitions
+  // Pairs read while the sequencer restarts after a void are not passed on, so that a
+  // window cut short by the void ends on the restarted shot's start and gives no
+  // measurement.
+  assign broadcast_valid = pair_valid & !restarting;
+
   logic [3:0]       smp_valid;
   logic [3:0][13:0] smp_x;
   logic [3:0][13:0] smp_y;
@@ -343,7 +351,7 @@ module cotdr (
     .core_clk         (core_clk),
     .core_rst_n       (core_reset_n),
     .scan_en          (scan_en),
-    .pair_valid       (pair_valid),
+    .pair_valid       (broadcast_valid),
     .pair_x           (pair_x),
     .pair_y           (pair_y),
     .start            (flag_start),

@@ -47,7 +47,8 @@ module shot_sequencer (
   output logic             busy,
   output logic             readout,
   output logic             void_seen,
-  output logic             void_restart
+  output logic             void_restart,
+  output logic             restarting
 );
 
   typedef enum logic [2:0] {
@@ -259,6 +260,7 @@ module shot_sequencer (
       readout_start     <= 1'b0;
       void_seen         <= 1'b0;
       void_restart      <= 1'b0;
+      restarting        <= 1'b0;
     end else begin
       bins_done_q   <= bins_done;
       readout_start <= 1'b0;
@@ -305,6 +307,7 @@ module shot_sequencer (
           prep_count <= prep_count + 2'd1;
           if (prep_count == 2'd2) begin
             state      <= ARMED;
+            restarting <= 1'b0;
             sample     <= '0;
             shot       <= '0;
             phase      <= '0;
@@ -321,6 +324,7 @@ module shot_sequencer (
         RUNNING: begin
           if (restart) begin
             state             <= PREP;
+            restarting        <= 1'b1;
             prep_count        <= '0;
             in_shot           <= 1'b0;
             at_start          <= 1'b0;
