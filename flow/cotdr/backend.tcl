@@ -40,6 +40,10 @@ set setup_hotspots {}
 # overflowed; at these it routed without overflow in 25 s, with Metal2 at 41% and
 # Metal3 at 48% of their capacity (run top-3).
 set grt_layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.05 Metal5 0.05}
+# timing repair on the global routes, before the antenna diodes
+set grt_repair 1
+set grt_setup_margin 0.1
+set grt_hold_margin 0.05
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 30
