@@ -400,3 +400,17 @@ that make it fail, and says what is still open.
        outcome. The run failed on the RTL before the change with 12 errors
        and passes after it.
      - ``drift_void/lost_in_window``
+   * - DR22
+     - A void arrives after the last sample of a leak-through window but
+       before the pair that ends the window is read. With the fix of DR21 that
+       pair is held back with the restart, and the next pair that reaches the
+       partitions carries the shot start, so the complete window gives no
+       measurement. A void from an ADC reset read no pair there before the
+       fix either. Found by a unit-level simulation of the sequencer, the
+       broadcast and ``drift_meas`` with random voids (43 such windows in
+       2,000,000 cycles).
+     - low
+     - The specification states that a window gives its measurement only when
+       the pair after its last sample reaches the partitions before the void,
+       and that the pairs read during the restart reach no partition.
+     - not covered at the ports; no bench run aims a void at that cycle

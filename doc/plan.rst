@@ -136,7 +136,8 @@ Sample broadcast and shot flags
 
 The core side reads one pair per cycle while the FIFO is not empty.
 ``sample_broadcast`` registers each pair twice and drives it to all four
-partitions with ``smp_valid``. ``shot_sequencer`` counts the pairs and drives
+partitions with ``smp_valid``, except the pairs read while the sequencer
+restarts after a void (see below). ``shot_sequencer`` counts the pairs and drives
 the per-sample flags ``shot_start``, ``shot_first``, ``shot_leak`` and
 ``shot_settle`` in the same cycle as the pair that they describe. The flags
 are only meaningful while ``smp_valid`` is 1.
@@ -423,8 +424,9 @@ A void is caused by a reset of the ADC side of the FIFO and by a lost pair.
 It sets ``SHOT_VOID`` and counts in ``VOID_COUNT``. The pairs read during the
 three cycles in which the sequencer restarts reach no partition, so a
 leak-through window that the void cuts short ends on the restarted shot's
-start and gives no drift measurement. Corrections from complete windows of the
-voided shots are kept. A core reset ends the
+start and gives no drift measurement. A window gives its measurement only
+when the pair after its last sample reaches the partitions before the void.
+Corrections from measurements already sent are kept. A core reset ends the
 trace in progress with the rest of the core domain and raises no void. A void while no shot of a
 trace has started (between traces, or while a started trace still waits for
 its first pair) only sets the flag.
