@@ -175,6 +175,21 @@ The plan SRAMs' read paths keep 0.475 ns of setup slack, so they could be
 clocked about 0.2 ns later, but that alone leaves the registers at 0.945 ns
 against 0.8 ns. No change was tried.
 
+Clean run at 5027ec4
+--------------------
+
+``make signoff THREADS=8`` was started at 02:50:11 UTC in a fresh clone of
+commit 5027ec4 with an empty build folder (run signoff-clean-4), with the DR21
+change in the RTL, the repair on global routes and the held repair rounds.
+The partition was built in 1,676 s and signed off with SIGNOFF PASS, 30
+checks passed, with the same figures as signoff-clean-2 (setup +0.079 ns,
+hold +0.016 ns). The top synthesized to 30,892 cells and read +0.055 ns after
+placement, +0.004 ns after the tree and -0.497 ns over 50 endpoints at global
+route after its repair there. Its detailed routing converged more slowly than
+top-4's on the same flow: 396 violations after the eighth pass, then 27
+antenna nets, and 943 violations two passes after the diodes, when this
+record was written (05:20 UTC). Its outcome is not known here.
+
 Not run
 -------
 

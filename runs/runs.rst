@@ -193,6 +193,56 @@ the placed standard-cell area.
      - 0
      - 35,851 (placed)
      - 550,669 (placed)
+   * - signoff-clean-3
+     - a894944
+     - tone_channel
+     - sign-off, SIGNOFF PASS
+     - +0.079 / 0 (sign-off)
+     - +0.016 (sign-off)
+     - 0
+     - 0
+     - 31,628
+     - 520,263
+   * - signoff-clean-3
+     - a894944
+     - cotdr
+     - detailed route, stopped
+     - -0.932 / -71.417 (global route)
+     - -0.047 (global route)
+     - 0
+     - n/a
+     - 35,851 (placed)
+     - 550,669 (placed)
+   * - signoff-clean-4
+     - 5027ec4
+     - tone_channel
+     - sign-off, SIGNOFF PASS
+     - +0.079 / 0 (sign-off)
+     - +0.016 (sign-off)
+     - 0
+     - 0
+     - 31,628
+     - 520,263
+   * - signoff-clean-4
+     - 5027ec4
+     - cotdr
+     - detailed route, running at landing
+     - -0.497 / -7.914 (global route, after its repair)
+     - +0.036 (global route)
+     - 0
+     - 943 (after the antenna round, running)
+     - 30,892 (synthesized)
+     - n/a
+   * - top-4
+     - bfeb224 (RTL of a894944)
+     - cotdr
+     - repair on the routed database, two rounds
+     - -0.598 / -5.920 (extracted, x1.12)
+     - +0.030 (repair's estimate)
+     - 0
+     - 22
+     - n/a
+     - n/a
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -208,7 +258,13 @@ top stopped in global routing (2026-12-26-make-signoff.rst). signoff-clean-2
 is the second such run, whose top failed detailed routing
 (2026-12-26-make-signoff-2.rst). top-3 was built at 6 OpenROAD threads in a
 trial's build folder on the partition of signoff-clean, from the placement
-with the pin group escapes (2026-12-26-top-3.rst).
+with the pin group escapes (2026-12-26-top-3.rst). signoff-clean-3 is the
+third ``make signoff`` from a clean clone, stopped in the top's detailed
+routing once trials had shown its outcome; through global routing its top
+matched top-3 exactly. top-4 took the tree database of signoff-clean-3 on
+through the repair on global routes and two held repair rounds on the routed
+database, at 6 threads in a trial's build folder, and was timed on its own
+extraction, not signed off (2026-12-27-top-4.rst).
 
 Records
 -------
@@ -242,6 +298,9 @@ Records
 * 2026-12-26-make-signoff-2.rst: the second ``make signoff`` from a clean
   clone, the partition signed off again and the top stopped in detailed
   routing.
+* 2026-12-27-top-4.rst: the routed top's setup loss split by stage, the
+  routed-database repair in rounds, the repair on global routes, and the
+  trials that were stopped.
 
 RTL freeze
 ----------
