@@ -106,8 +106,29 @@ trial's build folder at 6 threads (RTL of a894944, flow of bfeb224). Detailed
 routing left 22 violations for sign-off. Before the repair it read -0.744 ns
 (-1.059 for top-3), the first round ended at -0.631 ns over 30 endpoints
 after its reroute, and the second at -0.598 ns over 28 endpoints (TNS
--5.920 ns), all timed on fresh extractions. Every remaining path but one
-counter bit ends in the drift tracker, 14 of them at ``real_high``:
+-5.920 ns), all timed on fresh extractions. The final stage streamed its GDS,
+and ``signoff run signoff/cotdr.toml --only slack`` on that database read the
+same setup at the slow corner (-0.598 ns, 28 of 8,855 endpoints, -5.92 ns in
+all) and passed the other 35 slack items. Its figures, slow / typical / fast
+corner (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup
+     - Hold
+   * - func
+     - -0.598 / +1.894 / +2.521
+     - +0.172 / +0.082 / +0.023
+   * - shift
+     - +0.029 / +3.068 / +4.698
+     - +0.172 / +0.082 / +0.023
+
+Shift setup at the slow corner fell from +0.454 ns (top-3) to +0.029 ns,
+since the repair on global routes times the functional mode only. Every
+remaining functional path but one counter bit ends in the drift tracker, 14
+of them at ``real_high``:
 
 ::
 
@@ -193,5 +214,7 @@ record was written (05:20 UTC). Its outcome is not known here.
 Not run
 -------
 
-No trial here reached sign-off. The ECO figures are the flow's own timing of
-a fresh extraction at the sign-off corner's capacitance, not sign-off runs.
+Of the trials here only top-4 reached sign-off, and only its slack group was
+run (no DRC, LVS, bench or other group). The other repair figures are the
+flow's own timing of a fresh extraction at the sign-off corner's capacitance,
+which matched sign-off to the picosecond where both were run.

@@ -236,9 +236,9 @@ the placed standard-cell area.
    * - top-4
      - bfeb224 (RTL of a894944)
      - cotdr
-     - repair on the routed database, two rounds
-     - -0.598 / -5.920 (extracted, x1.12)
-     - +0.030 (repair's estimate)
+     - final, sign-off slack group only
+     - -0.598 / -5.920 (sign-off)
+     - +0.023 (sign-off)
      - 0
      - 22
      - n/a
