@@ -208,8 +208,10 @@ hold +0.016 ns). The top synthesized to 30,892 cells and read +0.055 ns after
 placement, +0.004 ns after the tree and -0.497 ns over 50 endpoints at global
 route after its repair there. Its detailed routing converged more slowly than
 top-4's on the same flow: 396 violations after the eighth pass, then 27
-antenna nets, and 943 violations two passes after the diodes, when this
-record was written (05:20 UTC). Its outcome is not known here.
+antenna nets, and 943, 670, 594 and 552 violations in the passes after the
+diodes, at about five minutes a pass. With 200 violations allowed it could not
+pass, so the run was stopped at 05:42 UTC in the top's detailed routing. Its
+top has no routed database, and none of its top checks ran.
 
 Not run
 -------

@@ -226,11 +226,11 @@ the placed standard-cell area.
    * - signoff-clean-4
      - 5027ec4
      - cotdr
-     - detailed route, running at landing
+     - detailed route, stopped
      - -0.497 / -7.914 (global route, after its repair)
      - +0.036 (global route)
      - 0
-     - 943 (after the antenna round, running)
+     - 552 (fifth pass after the antenna round)
      - 30,892 (synthesized)
      - n/a
    * - top-4
