@@ -264,7 +264,10 @@ routing once trials had shown its outcome; through global routing its top
 matched top-3 exactly. top-4 took the tree database of signoff-clean-3 on
 through the repair on global routes and two held repair rounds on the routed
 database, at 6 threads in a trial's build folder, and was timed on its own
-extraction, not signed off (2026-12-27-top-4.rst).
+extraction and by sign-off's slack group alone, not signed off
+(2026-12-27-top-4.rst). signoff-clean-4 is the fourth clean run, at 5027ec4:
+its partition was signed off, and its top was stopped in detailed routing
+with 552 violations left (same record).
 
 Records
 -------
