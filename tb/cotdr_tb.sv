@@ -121,11 +121,18 @@ module cotdr_tb;
     end
   end
 
+  // reg_stretch lengthens the next low phase of reg_clk
+  real reg_stretch = 0.0;
+
   initial begin
     #0.7;
     forever begin
       #(REG_PERIOD / 2.0);
       reg_clk = ~reg_clk;
+      if (!reg_clk && reg_stretch > 0.0) begin
+        #(reg_stretch);
+        reg_stretch = 0.0;
+      end
     end
   end
 
@@ -237,6 +244,32 @@ module cotdr_tb;
 
   task automatic wait_ns(real delay);
     #(delay);
+  endtask
+
+  // The task returns at the fall before the stretched rise, so an access started next leaves on it.
+  task automatic stretch_reg_clock(real delay);
+    @(posedge reg_clk);
+    reg_stretch = delay;
+    @(negedge reg_clk);
+  endtask
+
+  // One long low phase puts the core_clk rises half a core period after the reg_clk rises, so that
+  // every trace started from here meets the register port and the ADC samples at the same phase.
+  task automatic align_core_clock();
+    real nominal;
+    realtime rise;
+    realtime target;
+    nominal = core_period;
+    @(posedge reg_clk);
+    target = $realtime + nominal / 2.0;
+    @(posedge core_clk);
+    rise = $realtime;
+    while (target < rise + nominal) target += REG_PERIOD;
+    #1.0;
+    core_period = 2.0 * (target - rise) - nominal;
+    @(negedge core_clk);
+    #1.0;
+    core_period = nominal;
   endtask
 
   // register port
@@ -1128,6 +1161,8 @@ module cotdr_tb;
     logic [31:0] corr [4];
     int latency;
     int offset;
+    real delay;
+    int previous_split;
     int used;
     int splits;
     int first;
@@ -1198,16 +1233,28 @@ module cotdr_tb;
 
     // Clears moved towards shot 1's corrections until one clears tones 0 to 2 and spares tone 3. The
     // clear then meets tone 2 entering the loop filter, tone 1 inside it and tone 0 leaving it.
+    // A write leaves on a reg_clk rise, 2.7 core cycles after the one before, so the write is moved in
+    // 5 ns steps by stretching reg_clk, from the same phase of the three clocks in every attempt. Each
+    // step then moves the clear by one core cycle at most and never back, and the search stops if the
+    // landing jumps the slot.
     begin_step("drift_clear_aimed");
-    offset = 16;
+    delay = 40.0;
     clear_split = -1;
-    for (int attempt = 0; attempt < 20 && clear_split != 2; attempt++) begin
+    previous_split = -1;
+    for (int attempt = 0; attempt < 12 && clear_split != 2 && delay >= 0.0; attempt++) begin
+      align_core_clock();
       start_trace(5);
-      wait_sample(shot_len_of(5) + leak_end_of(5) + offset);
+      wait_sample(shot_len_of(5) + leak_end_of(5) + 10);
+      stretch_reg_clock(delay);
       write_reg(DRIFT_CLEAR, 32'h1);
+
+      // back to the usual phase of reg_clk against adc_clk
+      stretch_reg_clock(REG_PERIOD * $ceil(delay / REG_PERIOD) - delay);
       wait_trace_done();
       check_trace(5);
-      offset += clear_split < 2 ? 1 : -1;
+      if (attempt > 0 && (clear_split < 2) != (previous_split < 2)) break;
+      previous_split = clear_split;
+      delay += clear_split < 2 ? 5.0 : -5.0;
     end
     if (clear_split != 2) fail("no DRIFT_CLEAR met tones 0 to 2 in the loop filter");
 
