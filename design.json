@@ -23,10 +23,12 @@
     "rtl/top/sample_broadcast.sv",
     "rtl/top/sweep_plan.sv",
     "rtl/top/shot_sequencer.sv",
+    "rtl/top/carry_save_multiplier.sv",
     "rtl/top/cordic_stage.sv",
     "rtl/top/loop_filter.sv",
     "rtl/top/drift_tracker.sv",
     "rtl/top/reg_port.sv",
+    "rtl/top/event_counter.sv",
     "rtl/top/core_registers.sv",
     "rtl/top/reg_block.sv",
     "rtl/top/trace_readout.sv",

@@ -214,14 +214,17 @@ form.
        first pair past the window enters the partition, and the NCO restart
        at the settle pair reads the frequency register 2 cycles after that
        pair enters. The corrected word of the last tone is therefore in place
-       6 cycles early (7 before the change, 3 at the limit of 23). The
+       5 cycles early with the operand stage of DR23 (6 before it, 7 before
+       the tracker was retimed, 3 at the limit of 23). The
        specification's reason counts only the loop and the pair spacing.
      - low
      - The NCO section of the specification now states the margin, counting
        the partition's 8 cycles before the loop starts and its 2 cycles after
        the settle pair.
-     - not yet covered; a top testbench case with four tones, a pair in
-       every cycle and ``LEAK_START + 2 * LEAK_HALF`` equal in all channels
+     - not covered at the ports; a top testbench case with four tones, a pair
+       in every cycle and ``LEAK_START + 2 * LEAK_HALF`` equal in all channels
+       is still missing. The unit harness of DR23 (four partitions beside the
+       tracker) measured 8, 7, 6 and 5 cycles to spare.
    * - DR15
      - The speed gain of the two-direction stage is shown only for the first
        stages. In a plain mapping with OpenSTA at the slow corner, stage 0
@@ -414,3 +417,33 @@ that make it fail, and says what is still open.
        the pair after its last sample reaches the partitions before the void,
        and that the pairs read during the restart reach no partition.
      - not covered at the ports; no bench run aims a void at that cycle
+   * - DR23
+     - The operand stage of the drift tracker (products in carry-save form)
+       makes the drift loop 18 cycles for one tone and 18 to 21 for four
+       arriving together. The testbench moved its ``DRIFT_CLEAR`` write one
+       ADC sample per attempt, which moves the landing by 0 or about 2.7
+       core cycles since the write leaves on a ``reg_clk`` rise, and it
+       stepped over the one cycle that clears tones 0 to 2 and spares tone 3.
+     - low
+     - Each attempt first aligns ``core_clk`` to ``reg_clk`` and then delays
+       the write in 5 ns steps by stretching one low phase of ``reg_clk``,
+       so that the landing moves by one core cycle at most. The
+       specification gives the new cycle counts. A loop harness of four
+       partitions beside the tracker measured 18, 19, 20 and 21 cycles and
+       ``DRIFT_LATENCY`` 21.
+     - ``drift/drift_clear_aimed``: landed after tone 2 at the third attempt,
+       and fails when held to two attempts or to 20 ns steps.
+       ``drift/drift_enable`` still steps by whole samples and reached its
+       split by the phase of the clocks (a weakness, not fixed).
+   * - DR24
+     - The event counters of ``PAIR_COUNT``, ``TRACE_COUNT`` and
+       ``VOID_COUNT`` kept an all-ones flag beside their top byte that nothing
+       reads, so synthesis removed it and the RTL had a register with no
+       partner in the netlist.
+     - low
+     - The flag is left out. The counter is proved equal to a plain 32-bit
+       counter in every cycle by k-induction.
+     - tests/event_counter, which also refuses a copy whose flags leave reset
+       set. The flags of the upper bytes act only after 256 or 65,536
+       events, which no bench run reaches, so a mutant there survives
+       (``count`` stuck at 1 in byte 1's step of ``VOID_COUNT``).

@@ -162,8 +162,8 @@ correction in the cycle after it arrives, and the settle sample comes 32
 samples after the window, so the correction has always arrived by then. With
 a pair in every cycle, ``drift_meas`` loads its output register 8 cycles after
 the first pair past the window enters the partition, the loop takes at most
-20 cycles (four tones together, 23 allowed) and the NCO restart reads the
-frequency register 2 cycles after the settle pair enters, which leaves 6
+21 cycles (four tones together, 23 allowed) and the NCO restart reads the
+frequency register 2 cycles after the settle pair enters, which leaves 5
 cycles to spare (3 at the loop's limit of 23). Pairs
 between its arrival and the settle sample reach no bin and no measurement.
 Before the first shot of a trace, while no shot runs, the NCO advances by ``F``
@@ -323,9 +323,11 @@ measurement of tone t:
 3. Loop filter, 32-bit and modulo 2^32: ``I_t += e <<< KI_SHIFT``, then
    ``C_t = I_t + (e <<< KP_SHIFT)``, with e sign-extended to 32 bits first.
 
-The pipeline computes each product in two cycles, each 17-bit factor split
-at bit 8 into a signed high part and an unsigned low byte, whose partial
-products are added in the second cycle. The CORDIC runs two iterations per
+The pipeline uses three multiplies, ``Ai * (Bi + Bq)``, ``Bq * (Ai - Aq)`` and
+``Bi * (Ai + Aq)``, whose 17-bit sums are registered in a stage of their own
+after the tone select. Each product then takes two cycles: the radix-4 Booth
+rows of the 17-bit factor are reduced to a sum word and a carry word in the
+first, and the two words are added in the second. The CORDIC runs two iterations per
 stage. The second iteration is summed for both of its directions from the
 first iteration's operands, and the sign of the first iteration's y selects
 one; that sign is itself summed for both directions of the first iteration
@@ -357,6 +359,8 @@ it. Both hierarchy crossings are registered on both sides.
      - 1
    * - arbitration and tone select
      - 1
+   * - sums of the factors
+     - 1
    * - conjugate product
      - 3
    * - CORDIC, 14 iterations at two per stage
@@ -368,9 +372,9 @@ it. Both hierarchy crossings are registered on both sides.
    * - planned word plus correction, registered
      - 1
    * - total, one tone
-     - 17
+     - 18
 
-Four measurements that arrive together are served in 17, 18, 19 and 20
+Four measurements that arrive together are served in 18, 19, 20 and 21
 cycles, against the limit of 23. The tracker counts, for every correction,
 the cycles from its input register to its output register and adds the three
 partition-side cycles. The largest total since the last reset or
@@ -616,6 +620,9 @@ are still short of 0.05 ns. The top's plan SRAMs are clocked with their
 neighbours, since their read data for a register access passes a register of
 its own before it meets the register read data. A leaf of the top's tree whose
 clock-pin slew is over 0.15 ns at the slow corner gets a buffer at its sinks.
+The tags of the CORDIC stages, which pass through each stage without logic,
+are loaded on every edge of the free-running clock, so that no branch of a
+stage's gated tree has to reach them where placement leaves them.
 
 The block's skew counts every core_clk sink, the partitions' included. The
 partitions' views give the earliest and latest arrival at their sinks as well

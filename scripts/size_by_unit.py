@@ -158,13 +158,14 @@ ESTIMATES = {
             "clock_gates": [("copies and plan words", "2")],
         },
         "drift_tracker": {
-            "registers": [("input registers", "4*(64 + 5) + 4 + 5"), ("selected pair", "1 + 7 + 3*16 + 3*17"),
+            "registers": [("input registers", "4*(64 + 5) + 4 + 5"), ("selected pair", "1 + 7 + 4*16"),
+                          ("factors and sums", "1 + 7 + 3*16 + 3*17"), ("carry-save products", "1 + 7 + 6*33"),
                           ("products", "1 + 7 + 3*33"), ("vector", "1 + 7 + 2*26 + 16"), ("corrections", "4*32"),
                           ("latency", "8")],
             "adders": [("pre-adds", "3*17"), ("three 16 x 17 Booth products", "3*(16*17//2)"),
-                       ("product sums", "4*33"), ("latency", "5 + 2*8")],
+                       ("product sums", "3*33 + 4*33"), ("latency", "5 + 2*8")],
             "gates": [("4:1 measurement select", "3*(64 + 5)"), ("half-turn select", "2*26 + 16")],
-            "clock_gates": [("inputs, stages, outputs", "4 + 3 + 4")],
+            "clock_gates": [("inputs, stages, outputs", "4 + 4 + 4")],
         },
         "cordic_stage": {
             "registers": [("seven stages of x, y, z and tag", "7*(1 + 7 + 2*26 + 16)")],
@@ -179,7 +180,7 @@ ESTIMATES = {
         },
         "reg_block": {
             "registers": [("reg_port", "2*5 + 4 + 49 + 32 + 8 + 32 + 4 + 2*24 + 16 + 2 + 23 + 36"),
-                          ("core_registers", "2 + 4 + 32 + 136 + 3 + 3*32 + 2"),
+                          ("core_registers", "2 + 4 + 32 + 136 + 3 + 3*(32 + 4) + 2"),
                           ("adc_settings", "2 + 3 + 64 + 4 + 32")],
             "adders": [("event counters", "3*32//2"), ("refresh and wait counters", "8//2 + 6//2")],
             "gates": [("core register read", "372"), ("local register read", "143"), ("read data selects", "2*32"),

@@ -192,8 +192,14 @@ module cordic_stage #(
     .gclk    (stage_clk)
   );
 
+  // The tag is loaded on every edge of the free-running clock. It passes through the
+  // stage without logic, so placement leaves it far from the stage's other registers,
+  // and a branch of the stage's gated tree reached it over a long last wire (run top-5).
+  always_ff @(posedge core_clk) begin
+    out_tag <= in_tag;
+  end
+
   always_ff @(posedge stage_clk) begin
-    out_tag  <= in_tag;
     out_x    <= next_x;
     out_y    <= next_y;
     out_z    <= next_z;

@@ -280,26 +280,36 @@ module core_registers (
       run         <= 1'b0;
       drift_en    <= 1'b0;
       drift_clear <= 1'b0;
-      pair_count  <= '0;
-      trace_count <= '0;
-      void_count  <= '0;
     end else begin
       if (register_write && access_addr == 16'h0100) begin
         run      <= access_wdata[0];
         drift_en <= access_wdata[1];
       end
       drift_clear <= write_select[10] & access_wdata[0];
-      if (pair_read) begin
-        pair_count <= pair_count + 32'd1;
-      end
-      if (trace_done) begin
-        trace_count <= trace_count + 32'd1;
-      end
-      if (void_restart) begin
-        void_count <= void_count + 32'd1;
-      end
     end
   end
+
+  // event counts
+  event_counter u_pair_count (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .count      (pair_read),
+    .value      (pair_count)
+  );
+
+  event_counter u_trace_count (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .count      (trace_done),
+    .value      (trace_count)
+  );
+
+  event_counter u_void_count (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .count      (void_restart),
+    .value      (void_count)
+  );
 
   // event toggles for the reg domain, kept through a core reset so that it
   // never shows as an event there

@@ -89,21 +89,10 @@ module drift_tracker (
 
   // three multiplies instead of four, with Pr = Ai*(Bi+Bq) - Bq*(Ai-Aq)
   // and Pi = Ai*(Bi+Bq) - Bi*(Ai+Aq)
-  logic signed [15:0] a_i;
-  logic signed [15:0] a_q;
-  logic signed [15:0] b_i;
-  logic signed [15:0] b_q;
   logic signed [15:0] pick_a_i;
+  logic signed [15:0] pick_a_q;
   logic signed [15:0] pick_b_i;
   logic signed [15:0] pick_b_q;
-  logic signed [16:0] pick_b_sum;
-  logic signed [16:0] pick_a_sum;
-  logic signed [16:0] pick_a_diff;
-
-  assign a_i = selected[15:0];
-  assign a_q = selected[31:16];
-  assign b_i = selected[47:32];
-  assign b_q = selected[63:48];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -121,49 +110,110 @@ module drift_tracker (
   );
 
   always_ff @(posedge pick_clk) begin
-    pick_tag    <= {select, stamp_q[select]};
-    pick_a_i    <= a_i;
-    pick_b_i    <= b_i;
-    pick_b_q    <= b_q;
-    pick_b_sum  <= 17'(b_i) + 17'(b_q);
-    pick_a_sum  <= 17'(a_i) + 17'(a_q);
-    pick_a_diff <= 17'(a_i) - 17'(a_q);
+    pick_tag <= {select, stamp_q[select]};
+    pick_a_i <= selected[15:0];
+    pick_a_q <= selected[31:16];
+    pick_b_i <= selected[47:32];
+    pick_b_q <= selected[63:48];
   end
 
-  // partial products, each 17-bit factor split at bit 8
-  logic               partial_valid;
-  logic [6:0]         partial_tag;
-  logic signed [24:0] shared_high;
-  logic signed [24:0] shared_low;
-  logic signed [24:0] real_high;
-  logic signed [24:0] real_low;
-  logic signed [24:0] imag_high;
-  logic signed [24:0] imag_low;
-  logic               partial_clk;
+  // multiplier operands
+  logic               operand_valid;
+  logic [6:0]         operand_tag;
+  logic signed [15:0] operand_a_i;
+  logic signed [15:0] operand_b_i;
+  logic signed [15:0] operand_b_q;
+  logic signed [16:0] operand_b_sum;
+  logic signed [16:0] operand_a_sum;
+  logic signed [16:0] operand_a_diff;
+  logic               operand_clk;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= pick_valid;
+    end
+  end
+
+  clock_gate u_operand_gate (
+    .clk     (core_clk),
+    .enable  (pick_valid),
+    .scan_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_tag    <= pick_tag;
+    operand_a_i    <= pick_a_i;
+    operand_b_i    <= pick_b_i;
+    operand_b_q    <= pick_b_q;
+    operand_b_sum  <= 17'(pick_b_i) + 17'(pick_b_q);
+    operand_a_sum  <= 17'(pick_a_i) + 17'(pick_a_q);
+    operand_a_diff <= 17'(pick_a_i) - 17'(pick_a_q);
+  end
+
+  // products in carry-save form
+  logic        partial_valid;
+  logic [6:0]  partial_tag;
+  logic [32:0] partial_shared_sum;
+  logic [32:0] partial_shared_carry;
+  logic [32:0] partial_real_sum;
+  logic [32:0] partial_real_carry;
+  logic [32:0] partial_imag_sum;
+  logic [32:0] partial_imag_carry;
+  logic [32:0] shared_row_sum;
+  logic [32:0] shared_row_carry;
+  logic [32:0] real_row_sum;
+  logic [32:0] real_row_carry;
+  logic [32:0] imag_row_sum;
+  logic [32:0] imag_row_carry;
+  logic        partial_clk;
+
+  carry_save_multiplier u_shared_multiplier (
+    .a     (operand_a_i),
+    .b     (operand_b_sum),
+    .sum   (shared_row_sum),
+    .carry (shared_row_carry)
+  );
+
+  carry_save_multiplier u_real_multiplier (
+    .a     (operand_b_q),
+    .b     (operand_a_diff),
+    .sum   (real_row_sum),
+    .carry (real_row_carry)
+  );
+
+  carry_save_multiplier u_imag_multiplier (
+    .a     (operand_b_i),
+    .b     (operand_a_sum),
+    .sum   (imag_row_sum),
+    .carry (imag_row_carry)
+  );
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       partial_valid <= 1'b0;
     end else begin
-      partial_valid <= pick_valid;
+      partial_valid <= operand_valid;
     end
   end
 
   clock_gate u_partial_gate (
     .clk     (core_clk),
-    .enable  (pick_valid),
+    .enable  (operand_valid),
     .scan_en (scan_en),
     .gclk    (partial_clk)
   );
 
   always_ff @(posedge partial_clk) begin
-    partial_tag <= pick_tag;
-    shared_high <= pick_a_i * $signed(pick_b_sum[16:8]);
-    shared_low  <= pick_a_i * $signed({1'b0, pick_b_sum[7:0]});
-    real_high   <= pick_b_q * $signed(pick_a_diff[16:8]);
-    real_low    <= pick_b_q * $signed({1'b0, pick_a_diff[7:0]});
-    imag_high   <= pick_b_i * $signed(pick_a_sum[16:8]);
-    imag_low    <= pick_b_i * $signed({1'b0, pick_a_sum[7:0]});
+    partial_tag          <= operand_tag;
+    partial_shared_sum   <= shared_row_sum;
+    partial_shared_carry <= shared_row_carry;
+    partial_real_sum     <= real_row_sum;
+    partial_real_carry   <= real_row_carry;
+    partial_imag_sum     <= imag_row_sum;
+    partial_imag_carry   <= imag_row_carry;
   end
 
   // products
@@ -191,9 +241,9 @@ module drift_tracker (
 
   always_ff @(posedge product_clk) begin
     product_tag    <= partial_tag;
-    product_shared <= (33'(shared_high) <<< 8) + 33'(shared_low);
-    product_real   <= (33'(real_high) <<< 8) + 33'(real_low);
-    product_imag   <= (33'(imag_high) <<< 8) + 33'(imag_low);
+    product_shared <= partial_shared_sum + partial_shared_carry;
+    product_real   <= partial_real_sum + partial_real_carry;
+    product_imag   <= partial_imag_sum + partial_imag_carry;
   end
 
   // sums, scaling and the half-turn pre-rotation of the vectoring; the
@@ -364,6 +414,6 @@ module drift_tracker (
     end
   end
 
-  loop_within_limit : assert property (@(posedge core_clk) disable iff (!core_rst_n) !filter_valid || loop_cycles <= 8'd20);
+  loop_within_limit : assert property (@(posedge core_clk) disable iff (!core_rst_n) !filter_valid || loop_cycles <= 8'd21);
 
 endmodule
