@@ -90,6 +90,11 @@ run_stage = $(2) LEVEL=$(1) $(OPENROAD) $(3) > build/$(1)/logs/$(4).log 2>&1 || 
 eco_rounds_tone_channel := 1
 eco_rounds_cotdr := 2
 
+# Sessions of the global-route stage. A level that repairs there (grt_repair in its
+# backend settings) takes two, the first with buffering.
+grt_sessions_tone_channel := 1
+grt_sessions_cotdr := 2
+
 define backend
 build/$(1)/5_1_cts.odb: build/$(1)/4_place.checked $(call stamp,$(1)/5_1_cts,flow/cts.tcl $(wildcard flow/$(1)/clock_trunk.tcl) $(call backend_scripts,$(1)))
 	$(call run_stage,$(1),,flow/cts.tcl,5_1_cts)
@@ -101,6 +106,7 @@ build/$(1)/5_cts.odb: build/$(1)/5_2_cts.odb
 	$(call run_stage,$(1),MODE=shift,flow/cts_repair.tcl,5_2_cts_shift)
 
 build/$(1)/6_1_grt.odb: build/$(1)/5_cts.odb $(call stamp,$(1)/6_1_grt,flow/grt.tcl)
+	$(if $(filter 2,$(grt_sessions_$(1))),$(call run_stage,$(1),GRT_PASS=buffer,flow/grt.tcl,6_1_grt_buffer))
 	$(call run_stage,$(1),,flow/grt.tcl,6_1_grt)
 	for mode in func shift; do \
 	  $(call run_stage,$(1),MODE=$$$$mode STAGE=6_1_grt,flow/report.tcl,6_1_grt_report_$$$$mode); \

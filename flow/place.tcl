@@ -53,10 +53,27 @@ if {[info exists datapath_columns]} {
   puts "datapath columns: [llength $column_insts] registers"
 }
 
+# synchronizer nets
+# The net from a synchronizer's first stage to its second is kept as one wire through
+# global placement, so that the first stage drives the next flop alone. The timing-
+# driven pass once buffered the lost-pair toggle's (commit of the carry-save products).
+# The nets are released for the scan chains, which join the same pins.
+set synchronizer_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {(^|\.)(meta|stage\\?\[0\\?\])\$} [$inst getName]]} {
+    lappend synchronizer_nets [[$inst findITerm Q] getNet]
+  }
+}
+foreach net $synchronizer_nets { $net setDoNotTouch 1 }
+
 # global placement
 # The first pass places cells only, so that the pins can be ordered against them and
 # the high-fanout nets buffered before the timing-driven pass.
-global_placement -skip_io -density $place_density
+if {[info exists place_first_overflow]} {
+  global_placement -skip_io -density $place_density -overflow $place_first_overflow
+} else {
+  global_placement -skip_io -density $place_density
+}
 source $flow_dir/$level/pins.tcl
 with_test_controls_free {
   estimate_parasitics -placement
@@ -64,6 +81,7 @@ with_test_controls_free {
   global_placement -density $place_density {*}$global_placement_args
 }
 foreach inst $column_insts { $inst setPlacementStatus PLACED }
+foreach net $synchronizer_nets { $net setDoNotTouch 0 }
 
 # scan chains
 source $flow_dir/scan_chains.tcl

@@ -37,6 +37,11 @@ set place_density 0.65
 # with the stage of commit b3a9027 free placement is faster after the tree (run
 # top-3), so the top uses no datapath columns.
 set global_placement_args {-timing_driven -routability_driven}
+# The first pass, which only orders the pins, diverged near an overflow of 0.21 in
+# every top run and was reverted there, until on the RTL with the carry-save products
+# it ran on to its 5,000th iteration at 0.92 and repair_design then added 60,000
+# buffers. The pass stops at 0.3 instead.
+set place_first_overflow 0.3
 # Repeaters on nets that pass over a partition land where there are no rows, so the
 # legalizer may carry them up to half a partition to the nearest row.
 set detail_place_args {-max_displacement {1000 1100}}
