@@ -243,6 +243,46 @@ the placed standard-cell area.
      - 22
      - n/a
      - n/a
+   * - top-5
+     - RTL of 560a85f without the free tags, flow of d1f39e9
+     - cotdr
+     - global route
+     - -0.775 / -7.462 (global route, after its repair)
+     - -0.191 (global route)
+     - 0
+     - n/a
+     - 31,017 (synthesized)
+     - n/a
+   * - top-6
+     - d1f39e9
+     - cotdr
+     - detailed route, first round
+     - -0.129 / -0.443 (global route, after its repair)
+     - +0.021 (global route)
+     - 0
+     - 311 (first round)
+     - 35,020 (placed)
+     - 547,991 (placed)
+   * - signoff-clean-5
+     - d1f39e9
+     - tone_channel
+     - sign-off, SIGNOFF PASS
+     - +0.079 / 0 (sign-off)
+     - +0.016 (sign-off)
+     - 0
+     - 0
+     - 31,628
+     - 520,263
+   * - signoff-clean-5
+     - d1f39e9
+     - cotdr
+     - detailed route, stopped
+     - -0.129 / -0.443 (global route, after its repair)
+     - +0.021 (global route)
+     - 0
+     - 589 (fifth pass of the second round)
+     - 35,020 (placed)
+     - 547,991 (placed)
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -267,7 +307,12 @@ database, at 6 threads in a trial's build folder, and was timed on its own
 extraction and by sign-off's slack group alone, not signed off
 (2026-12-27-top-4.rst). signoff-clean-4 is the fourth clean run, at 5027ec4:
 its partition was signed off, and its top was stopped in detailed routing
-with 552 violations left (same record).
+with 552 violations left (same record). top-5 and top-6 were built in trial
+build folders on the partition of signoff-clean-3, top-5 at 8 threads through
+global routing, top-6 at 8 threads through global routing and 6 after it.
+signoff-clean-5 is the fifth clean run, at d1f39e9: its partition was signed
+off again, its top equalled top-6 through global routing, and it was stopped
+in the second round of detailed routing (2026-12-27-top-5.rst).
 
 Records
 -------
@@ -304,6 +349,10 @@ Records
 * 2026-12-27-top-4.rst: the routed top's setup loss split by stage, the
   routed-database repair in rounds, the repair on global routes, and the
   trials that were stopped.
+* 2026-12-27-top-5.rst: the causes of top-4's setup misses, the operand
+  stage, carry-save products, byte counters and free CORDIC tags, the repair
+  on global routes without rebuffer chains, and the detailed-routing hotspot
+  in front of a partition's pin group.
 
 RTL freeze
 ----------
@@ -332,3 +381,12 @@ directions of the first iteration and gives the operand selects sign
 registers of their own (2026-12-26-top-3.rst). The plan word registers beside
 the plan SRAMs now load through a clock gate only after a granted read (design
 review DR12).
+
+Commit f8c0484 changed the sequencer and the broadcast for design review DR21.
+Commit 560a85f changed the top's RTL on the sign-off report of top-4, whose
+setup misses lay in the multiplier, the 32-bit event counters and the tone
+select's pre-add: the drift tracker gained an operand stage and carry-save
+products (the drift loop grows from 20 to 21 cycles of the 23 allowed), the
+event counters step byte by byte, and the CORDIC tags load on the free-running
+clock after the tree stage of top-5 showed 29 far leaves reaching them
+(2026-12-27-top-5.rst, design review DR23 and DR24).
