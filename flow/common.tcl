@@ -106,6 +106,44 @@ proc remove_rebuffer_chains {} {
   if {[llength $names]} { remove_buffers {*}$names }
 }
 
+# Rebuffers in series, each driving the next alone, are removed where at least
+# min_length of them follow one another. Shorter runs are kept, because the repair
+# places pairs on purpose on long nets.
+proc remove_rebuffer_series {min_length} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set driver [rebuffer_driver $inst]
+    if {$driver ne "" && [string match rebuffer* [$driver getName]]} continue
+    set series [list $inst]
+    set load [rebuffer_load $inst]
+    while {$load ne "" && [string match rebuffer* [$load getName]]} {
+      lappend series $load
+      set load [rebuffer_load $load]
+    }
+    if {[llength $series] >= $min_length} {
+      lappend names {*}[lmap member $series { $member getName }]
+    }
+  }
+  utl::info FLW 102 "[llength $names] rebuffers in series removed"
+  # remove_buffers with no argument would strip every buffer in the design
+  if {[llength $names]} { remove_buffers {*}$names }
+}
+
+proc rebuffer_driver {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc rebuffer_load {inst} {
+  set net [[$inst findITerm X] getNet]
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { $iterm getInst } else continue }]
+  if {[llength $loads] == 1 && ![llength [$net getBTerms]]} { return [lindex $loads 0] }
+  return ""
+}
+
 proc buffer_pair {net} {
   set iterms [$net getITerms]
   if {[llength $iterms] != 2 || [llength [$net getBTerms]]} { return 0 }

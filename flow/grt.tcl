@@ -2,9 +2,11 @@ source [file dirname [info script]]/common.tcl
 source $flow_dir/$level/backend.tcl
 
 # A level that repairs here does so in two sessions. The first repairs with buffers
-# and saves 6_1_grt_buffer.odb. The second starts from it, removes the rebuffers that
-# the first strung in series (32 on one CORDIC path of run top-4, 3.9 ns once routed)
-# and then only sizes and swaps. The resizer crashes in the global router (signal 11 in
+# and saves 6_1_grt_buffer.odb. The second starts from it, removes the runs of three
+# or more rebuffers that the first strung in series (32 on one CORDIC path of run
+# top-4, 3.9 ns once routed) and then only sizes and swaps. Removing every rebuffer
+# beside a lone buffer, as after the tree, also took out pairs on the loop filter's
+# shift select, whose path went from at least +0.068 ns to -0.142 ns (run top-6). The resizer crashes in the global router (signal 11 in
 # removeNet) when it removes a buffer after global routing in the same session.
 set repair [expr {[info exists grt_repair] && $grt_repair}]
 set buffer_pass [expr {$repair && [info exists ::env(GRT_PASS)] && $::env(GRT_PASS) eq "buffer"}]
@@ -19,7 +21,7 @@ if {$buffer_pass} {
 } elseif {$repair} {
   source $flow_dir/timing.tcl
   load_mode $build/6_1_grt_buffer.odb func {}
-  remove_rebuffer_chains
+  remove_rebuffer_series 3
 } else {
   load_checkpoint $build/5_cts.odb
 }

@@ -123,7 +123,9 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 detailed_placement {*}$detail_place_args
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+if {![info exists place_hold_repair] || $place_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 detailed_placement {*}$detail_place_args
 optimize_mirroring
 check_placement -verbose

@@ -47,3 +47,9 @@ set place_first_overflow 0.3
 set detail_place_args {-max_displacement {1000 1100}}
 set setup_margin 0.05
 set hold_margin 0.03
+# Hold is repaired from the tree on. Before it, with ideal clocks, the repair put a
+# delay cell on each of the 256 drift measurement inputs from the partitions, which
+# keep 0.28 ns of hold slack without it once the tree is built (run top-6). The
+# 200 x 100 um square in front of u_tone2's pin group held 60 of those cells and
+# 240 of the 311 markers left after the first detailed-routing round.
+set place_hold_repair 0
