@@ -192,4 +192,42 @@ Next
   rebuffer beside any lone buffer, took out pairs on the loop filter's shift
   select: ``cfg_ki_shift[0]`` to ``integral_q[31]`` went from at least
   +0.068 ns after the first session to -0.142 ns after the second.
-* Both changes are built from top-6's synthesis in the trial top-7.
+* Both changes are built from top-6's synthesis in the trial top-7
+  (commit fc08182, 6 threads through global routing, 7 after it).
+
+Top-7
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top-6
+     - Top-7
+   * - hold buffers at placement
+     - 266
+     - 0
+   * - hold buffers after the tree
+     - 485
+     - 490
+   * - setup WNS after the tree (ns)
+     - +0.075
+     - +0.195
+   * - rebuffers removed at global route
+     - 125
+     - 97
+   * - setup WNS / failing endpoints at global route (ns)
+     - -0.129 / 4
+     - +0.023 / 0
+   * - hold WNS at the fast corner, global route (ns)
+     - +0.021
+     - +0.045
+   * - first routing round, violations after each pass
+     - 19,945, 9,018, 8,470, 1,273, 946, 715, 472, 363, 311
+     - 18,724, 7,818, 7,304, 673, 216, 154, 103, 95, 95
+
+The square in front of ``u_tone2``'s pin group still holds 775 cells after
+the tree, 31 of them delay cells of the hold repair on paths inside the top,
+and the first round now ends at 95 markers against 311. After it the antenna
+check found 45 violations and placed 55 diodes, and the second round was
+running when this record was written.

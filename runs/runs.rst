@@ -283,6 +283,16 @@ the placed standard-cell area.
      - 589 (fifth pass of the second round)
      - 35,020 (placed)
      - 547,991 (placed)
+   * - top-7
+     - fc08182
+     - cotdr
+     - detailed route, second round
+     - +0.023 / 0 (global route, after its repair)
+     - +0.045 (global route)
+     - 0
+     - 95 (first round)
+     - n/a
+     - n/a
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -312,7 +322,8 @@ build folders on the partition of signoff-clean-3, top-5 at 8 threads through
 global routing, top-6 at 8 threads through global routing and 6 after it.
 signoff-clean-5 is the fifth clean run, at d1f39e9: its partition was signed
 off again, its top equalled top-6 through global routing, and it was stopped
-in the second round of detailed routing (2026-12-27-top-5.rst).
+in the second round of detailed routing (2026-12-27-top-5.rst). top-7 took
+top-6's synthesis through the flow of fc08182 in a trial build folder.
 
 Records
 -------
