@@ -229,5 +229,33 @@ Top-7
 The square in front of ``u_tone2``'s pin group still holds 775 cells after
 the tree, 31 of them delay cells of the hold repair on paths inside the top,
 and the first round now ends at 95 markers against 311. After it the antenna
-check found 45 violations and placed 55 diodes, and the second round was
-running when this record was written.
+check found 45 violations and placed 55 diodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round of top-7
+     - Violations after each pass
+   * - second, after 55 diodes
+     - 1,896, 472, 373, 223, 200, 181, 179, 175, 158
+   * - third, after 2 diodes
+     - 360, 226, 225, 215, 215, 212, 212, 212
+
+The third round ended at 212 markers, over the 200 that the flow allows, so
+the stage stopped (FLW-0401) without a routed database, and top-7 has no
+repair on routed wires, sign-off or own checks. 195 of the 212 lay in the
+square named below.
+
+Of the 158 markers after the second round, 141 lay in one square of the
+north spine between ``u_tone0`` and ``u_tone1`` (x 1,600 to 1,700 um, y
+1,700 to 1,800 um), 143 of all on Metal2, most of them spacing faults against
+the clock nets of ``u_adc_fifo``'s word gates. The spine's box there (x 1,590
+to 1,760 um, y 1,690 to 1,810 um) held 891 cells at global route against 628
+in top-4, 144 of them delay cells against 91. The hold repair after the tree
+put them on ``u_trace_readout.buffer`` (25 on D, 21 on the scan input), the
+registers that take the partitions' bin read data, and the tree stage's hold
+repair grew from 180 delay cells in signoff-clean-4 to 490 in top-7. So the
+next routing fault is again a crowd of hold cells on partition-to-top paths,
+now after the tree. Its cause (the partitions' bin data arriving early
+against the top's clock at the fast corner, or the repair's margin) is not
+yet worked out.

@@ -286,11 +286,11 @@ the placed standard-cell area.
    * - top-7
      - fc08182
      - cotdr
-     - detailed route, second round
+     - detailed route, failed
      - +0.023 / 0 (global route, after its repair)
      - +0.045 (global route)
      - 0
-     - 95 (first round)
+     - 212 (third round; 95 after the first)
      - n/a
      - n/a
 
