@@ -255,7 +255,47 @@ in top-4, 144 of them delay cells against 91. The hold repair after the tree
 put them on ``u_trace_readout.buffer`` (25 on D, 21 on the scan input), the
 registers that take the partitions' bin read data, and the tree stage's hold
 repair grew from 180 delay cells in signoff-clean-4 to 490 in top-7. So the
-next routing fault is again a crowd of hold cells on partition-to-top paths,
-now after the tree. Its cause (the partitions' bin data arriving early
-against the top's clock at the fast corner, or the repair's margin) is not
-yet worked out.
+next routing fault is again a crowd of hold cells, now from the tree stage.
+
+A count of the delay cells after the tree, by the pin that each drives,
+shows where they go (top-7 against signoff-clean-4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - signoff-clean-4
+     - top-7
+   * - all delay cells of the hold repairs
+     - 1,120
+     - 1,308
+   * - another delay cell (cells in series)
+     - 124
+     - 350
+   * - ``g_input[].meas_hold`` D (from placement)
+     - 254
+     - 0
+   * - ``u_adc_fifo`` word registers, scan input
+     - 19
+     - 94
+   * - ``u_trace_readout.buffer``, D and scan input
+     - 58
+     - 82
+
+Cells in series mean hold deficits of several delay cells each, mostly on
+scan inputs, where a chain joins two registers whose clocks differ by up to
+the 1 ns spread between the top's gated trees and the rest (the skew that
+fails the block's 0.8 ns limit). With the cells at placement gone, the
+repair after the tree placed 188 more cells than before, and they gathered
+in the spine. One scanned path from ``return_data[6]`` to ``buffer[150]``
+keeps +0.26 ns of hold slack without a cell, so not every cell there answers
+a partition-to-top path; the split by path was not made.
+
+Next steps
+----------
+
+* Bring the top's gated trees within the skew of the rest of the tree, or
+  stitch the scan chains so that neighbours share a gated tree, so that the
+  hold repair needs no cells in series.
+* Then a ``make signoff`` from a clean clone, with the top through detailed
+  routing.
