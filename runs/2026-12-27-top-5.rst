@@ -253,8 +253,9 @@ the clock nets of ``u_adc_fifo``'s word gates. The spine's box there (x 1,590
 to 1,760 um, y 1,690 to 1,810 um) held 891 cells at global route against 628
 in top-4, 144 of them delay cells against 91. The hold repair after the tree
 put them on ``u_trace_readout.buffer`` (25 on D, 21 on the scan input), the
-registers that take the partitions' bin read data, and the tree stage's hold
-repair grew from 180 delay cells in signoff-clean-4 to 490 in top-7. So the
+registers that take the partitions' bin read data. The tree stage's hold
+repair reported 180 insertions (RSZ-0032) in signoff-clean-4 and 490 in
+top-7, and added 864 and 1,308 delay cells (sg13g2_dlygate4sd3_1). So the
 next routing fault is again a crowd of hold cells, now from the tree stage.
 
 A count of the delay cells after the tree, by the pin that each drives,
@@ -266,7 +267,7 @@ shows where they go (top-7 against signoff-clean-4):
    * - Load
      - signoff-clean-4
      - top-7
-   * - all delay cells of the hold repairs
+   * - delay cells after the tree, from both hold repairs
      - 1,120
      - 1,308
    * - another delay cell (cells in series)
@@ -282,14 +283,15 @@ shows where they go (top-7 against signoff-clean-4):
      - 58
      - 82
 
-Cells in series mean hold deficits of several delay cells each, mostly on
-scan inputs, where a chain joins two registers whose clocks differ by up to
-the 1 ns spread between the top's gated trees and the rest (the skew that
-fails the block's 0.8 ns limit). With the cells at placement gone, the
-repair after the tree placed 188 more cells than before, and they gathered
-in the spine. One scanned path from ``return_data[6]`` to ``buffer[150]``
-keeps +0.26 ns of hold slack without a cell, so not every cell there answers
-a partition-to-top path; the split by path was not made.
+Cells in series mean hold deficits of several delay cells each. The largest
+growth is on scan inputs, where a chain can join two registers whose clocks
+differ by up to the 1 ns spread between the top's gated trees and the rest
+(the skew that fails the block's 0.8 ns limit); that reading was not checked
+path by path. With no cells from placement, the design held 188 more delay
+cells after the tree than before, and they gathered in the spine. The hold
+path from ``return_data[6]`` to ``buffer[150]`` keeps +0.26 ns at the fast
+corner without a cell, and which paths the spine's cells serve was not split
+out.
 
 Next steps
 ----------
