@@ -293,11 +293,52 @@ path from ``return_data[6]`` to ``buffer[150]`` keeps +0.26 ns at the fast
 corner without a cell, and which paths the spine's cells serve was not split
 out.
 
+Top-8: scan chains walked by clock net
+--------------------------------------
+
+Top-8 is top-7 with the top's scan chains stitched so that, within each
+chain's slice, the flops of one clock net follow one another
+(``scan_by_clock_net``), built from the same synthesis at 8 threads. The
+partition keeps its order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top-7
+     - Top-8
+   * - hold endpoints found after the tree
+     - 1,043
+     - 598
+   * - delay cells after the tree
+     - 1,308
+     - 707
+   * - of them driving another delay cell
+     - 350
+     - 104
+   * - setup WNS after the tree (ns)
+     - +0.195
+     - +0.186
+   * - setup WNS / failing endpoints at global route (ns)
+     - +0.023 / 0
+     - -0.073 / 3
+   * - hold WNS at the fast corner, global route (ns)
+     - +0.045
+     - +0.019
+   * - cells / delay cells in the spine's box at global route
+     - 891 / 144
+     - 789 / 37
+
+The three endpoints at global route are the loop filter's shift select from
+``cfg_ki_shift[0]`` again. The scan inputs left the list of loads with the
+most delay cells. Detailed routing of top-8 was running when this was
+written.
+
 Next steps
 ----------
 
-* Bring the top's gated trees within the skew of the rest of the tree, or
-  stitch the scan chains so that neighbours share a gated tree, so that the
-  hold repair needs no cells in series.
+* Bring the top's gated trees within the skew of the rest of the tree, so
+  that functional paths between them need no delay cells either and the
+  block's skew meets 0.8 ns.
 * Then a ``make signoff`` from a clean clone, with the top through detailed
   routing.

@@ -293,6 +293,16 @@ the placed standard-cell area.
      - 212 (third round; 95 after the first)
      - n/a
      - n/a
+   * - top-8
+     - scan order of the next commit on fc08182
+     - cotdr
+     - detailed route, running
+     - -0.073 / -0.189 (global route, after its repair)
+     - +0.019 (global route)
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -323,7 +333,9 @@ global routing, top-6 at 8 threads through global routing and 6 after it.
 signoff-clean-5 is the fifth clean run, at d1f39e9: its partition was signed
 off again, its top equalled top-6 through global routing, and it was stopped
 in the second round of detailed routing (2026-12-27-top-5.rst). top-7 took
-top-6's synthesis through the flow of fc08182 in a trial build folder.
+top-6's synthesis through the flow of fc08182 in a trial build folder, and
+top-8 took it through the same flow with the top's scan chains walked by
+clock net.
 
 Records
 -------

@@ -26,6 +26,7 @@ set partition_strap_halo 5.0
 set clock_ports {core_clk adc_clk reg_clk}
 # scan chains, each a scan_in and scan_out bit with the clock port of its flops
 set scan_chains {{16 core_clk} {17 core_clk} {18 adc_clk} {19 reg_clk}}
+set scan_by_clock_net 1
 # The band holds most of the top's cells and all of its routing. At 0.65 global
 # routing overflowed on Metal3 in front of the northern partitions' pin groups, so
 # placement is routability-driven and the rows in front of each pin group are held
