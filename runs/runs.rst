@@ -294,7 +294,7 @@ the placed standard-cell area.
      - n/a
      - n/a
    * - top-8
-     - scan order of the next commit on fc08182
+     - 41fe263
      - cotdr
      - detailed route, running
      - -0.073 / -0.189 (global route, after its repair)
