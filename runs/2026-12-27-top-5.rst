@@ -331,8 +331,11 @@ partition keeps its order.
 
 The three endpoints at global route are the loop filter's shift select from
 ``cfg_ki_shift[0]`` again. The scan inputs left the list of loads with the
-most delay cells. Detailed routing of top-8 was running when this was
-written.
+most delay cells. The first detailed-routing round of top-8 read 19,862,
+8,319, 7,354, 942, 545, 284, 168, 128 and 122 violations after its passes
+(95 after top-7's first round, 311 after top-6's). Its antenna rounds were
+still to run when this was written, so whether it ends under the 200 markers
+that the flow allows is not known.
 
 Next steps
 ----------

@@ -296,11 +296,11 @@ the placed standard-cell area.
    * - top-8
      - 41fe263
      - cotdr
-     - detailed route, running
+     - detailed route, first round
      - -0.073 / -0.189 (global route, after its repair)
      - +0.019 (global route)
      - 0
-     - n/a
+     - 122 (first round)
      - n/a
      - n/a
 
