@@ -15,6 +15,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets \
+  {*}[expr {[info exists cts_apply_ndr] ? [list -apply_ndr $cts_apply_ndr] : {}}] \
   {*}[expr {[llength $cts_nets] ? [list -clk_nets [join $cts_nets " "]] : {}}]
 
 # sram clocks

@@ -4,6 +4,12 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 100
 set cts_buffer_distance 300
+# The tree builder gives each subtree's root net a rule of double spacing by default.
+# At the top those roots are the gated leaves of the trace buffer and the ADC FIFO
+# words, whose nets stay within 100 um among dense logic: after the first detailed
+# routing of run top-8, 90 of its 122 markers were spacing faults or shorts on them.
+# Only the trunk keeps a rule of its own (clock_trunk.tcl).
+set cts_apply_ndr none
 # A leaf with a clock pin over this slew at the slow corner gets a buffer beside its
 # sinks, for the 150 ps limit at the typical corner
 set far_leaf_slew 0.15
