@@ -62,9 +62,11 @@ if {[file exists $flow_dir/$level/eco.tcl]} {
 set block [ord::get_db_block]
 set before [dict create]
 set orient_before [dict create]
+set nets_before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   dict set orient_before [$inst getName] [$inst getOrient]
+  dict set nets_before [$inst getName] [lmap iterm [$inst getITerms] { $iterm getNet }]
 }
 utl::info FLW 519 "[format {worst setup %.3f ns, hold %.3f ns (slow) and %.3f ns (fast) before repair} \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [worst_hold func_slow] [worst_hold func_fast]]"
@@ -221,18 +223,48 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 518 "$output_buffers SRAM outputs buffered for load"
 
+set ::reverted_cells {}
 place_changed $before $orient_before
+
+# resized cells without room
+# A level's legalization may give a resized cell back its size and place when it found
+# no room near that place (flow/cotdr/eco.tcl). On the trial of run top-9 that undid
+# the one resize that had met setup by the repair's estimate, and setup stayed at
+# -0.109 ns. While cells were given back and setup misses the margin, those cells keep
+# their size and the repair runs again around them, up to eco_place_rounds times.
+set held_at_size {}
+for {set round 1} {[info exists eco_place_rounds] && $round <= $eco_place_rounds} {incr round} {
+  if {![llength $::reverted_cells] ||
+      [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $eco_setup_margin} break
+  foreach inst $::reverted_cells {
+    $inst setDoNotTouch 1
+    lappend held_at_size $inst
+  }
+  utl::info FLW 523 "repair round $round around [llength $held_at_size] cells held at their size"
+  set ::reverted_cells {}
+  if {[info exists eco_setup_buffering] && $eco_setup_buffering} {
+    repair_setup -setup_margin $eco_setup_margin -max_buffer_percent 2
+  } else {
+    repair_setup -setup_margin $eco_setup_margin -skip_buffering
+  }
+  place_changed $before $orient_before
+}
+foreach inst $held_at_size { $inst setDoNotTouch 0 }
 orient_to_rows
 check_placement -verbose
 
 # nets to route again
-# Every net on a cell that is new, moved or resized loses its wires, since the router
-# keeps a wire whose pins have gone.
+# Every net on a cell that is new, moved, resized or has its pins swapped loses its
+# wires, since the router keeps a wire whose pins have gone. A swap alone leaves the
+# cell's place and size as they were: on the trial of run top-9 the last repair round
+# swapped the pins of two cells and nothing else, and their old wires would have been
+# kept.
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] &&
+      [dict get $nets_before $name] eq [lmap iterm [$inst getITerms] { $iterm getNet }]} continue
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

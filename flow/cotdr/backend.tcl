@@ -65,13 +65,17 @@ set drt_violations_allowed 200
 
 # timing repair on the routed wires
 set eco_hold_margin 0.03
-set eco_setup_margin 0.0
+# The reroute after the first round took 0.041 ns of the repair's estimate on the trial
+# of run top-9 (+0.006 ns to -0.035 ns), so the repair aims 0.05 ns above zero.
+set eco_setup_margin 0.05
 set eco_setup_attempts 10
 set eco_global_route 1
 set eco_setup_buffering 1
 # The resizer's buffer removal crashed (signal 11) in the first setup repair of run
 # top-3, so every setup repair on the routed top keeps its buffers.
 set eco_setup_keep_buffers 1
+# repair rounds around resized cells that found no room (flow/eco.tcl)
+set eco_place_rounds 3
 
 # SRAM inputs over this slew at the slow corner after hold repair get a buffer
 set eco_sram_input_slew 0.50

@@ -41,6 +41,7 @@ proc place_changed {before orient_before} {
     $inst setLocation $x0 $y0
     $inst setOrient [dict get $orient_before $name]
     incr reverted
+    lappend ::reverted_cells $inst
   }
   utl::info FLW 520 "$reverted resized cells took back their size and place"
   if {$reverted} {
