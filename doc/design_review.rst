@@ -447,3 +447,23 @@ that make it fail, and says what is still open.
        set. The flags of the upper bytes act only after 256 or 65,536
        events, which no bench run reaches, so a mutant there survives
        (``count`` stuck at 1 in byte 1's step of ``VOID_COUNT``).
+   * - DR25
+     - ``BINS`` and ``KI_SHIFT`` reach the trace readout's last-bin compare
+       and the loop filter's shift from the copies that the sequencer takes
+       as a trace starts, on the gated branch of its copy gate, whose clock
+       arrives up to 0.8 ns after that of the registers they feed. Those
+       paths were the worst of the top at the routed-database repair in
+       runs signoff-clean-6 (-0.107 ns at sign-off, ``cfg_bins[1]`` to
+       ``read_tone[1]``) and signoff-clean-7 (-0.45 ns at global route,
+       ``cfg_ki_shift[0]`` to ``integral_q[31]``).
+     - medium
+     - The trace readout registers ``BINS - 1`` and the loop filter
+       registers ``KI_SHIFT`` on the free-running clock, so the compare and
+       the shift start there. Both copies are static during a trace, the
+       readout starts after its last shot and no measurement reaches the
+       filter in the cycle after a start, so the ports see no change.
+     - the top bench's 16 runs, coverage (890 points) and mutants, run on
+       the changed RTL by ``signoff run --only design,bench,coverage,mutants``
+       (run rtl-9 in runs/2026-12-27-top-9.rst); no run writes ``BINS`` or
+       ``KI_SHIFT`` in the cycle before their use, which the programming
+       rule of the interface specification excludes

@@ -161,6 +161,44 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 515 "$advanced SRAM clock delay buffers taken out"
+
+# long last nets
+# An endpoint that misses setup through a long last net of its own, with no other load,
+# is buffered at that net's driver, if the level gives eco_long_net_cap. On top-9 the repair could not mend
+# product_imag[31] of the drift tracker: its last gate, an xor2_1 (the only xor of the
+# kit), drives 79 fF to the flop 280 um away, at 1.04 ns of slew, which also costs
+# 0.57 ns of setup time. Sizing cannot mend that, and the repair's buffering failed on
+# the path's drivers (RSZ-0075).
+set long_nets 0
+if {[info exists eco_long_net_cap]} {
+  sta::worst_slack_cmd max
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $eco_setup_margin] {
+    set pin [get_property $path endpoint]
+    if {[catch {get_nets -quiet -of_objects $pin} net]} continue
+    if {[llength $net] != 1} continue
+    sta::redirect_string_begin
+    report_net -corner func_slow -digits 4 [get_full_name $net]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: \S+-(\S+)} $text -> load]} {
+      utl::error FLW 524 "no load capacitance for net [get_full_name $net]"
+    }
+    if {$load <= $eco_long_net_cap} continue
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $drivers] != 1 || [llength $loads] != 1} continue
+    set driver [sta::sta_to_db_pin $drivers]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found x y
+    incr long_nets
+    insert_buffer -buffer_cell $eco_long_net_buffer -net $net -load_pins $pin \
+      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+                      [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+      -buffer_name eco_long_$long_nets -net_name eco_long_net_$long_nets
+    utl::info FLW 525 [format "%s: %.1f fF at its driver %s" [get_full_name $pin] [expr {$load * 1000}] [get_full_name $drivers]]
+  }
+}
+utl::info FLW 526 "$long_nets long last nets buffered"
 # At the top the setup repair stops with RSZ-0074 on a net whose global route misses
 # one of its pins, also on a global route made afresh. Such a net is left alone and the
 # repair runs again, up to eco_setup_attempts times. A second attempt that removed
@@ -254,11 +292,11 @@ orient_to_rows
 check_placement -verbose
 
 # nets to route again
-# Every net on a cell that is new, moved, resized or has its pins swapped loses its
-# wires, since the router keeps a wire whose pins have gone. A swap alone leaves the
-# cell's place and size as they were: on the trial of run top-9 the last repair round
-# swapped the pins of two cells and nothing else, and their old wires would have been
-# kept.
+# Every net on a cell that is new, moved, resized or has its pins on other nets
+# (swapped, or a load moved onto a new buffer) loses its wires, since the router keeps
+# a wire whose pins have gone. A swap alone leaves the cell's place and size as they
+# were: on the trial of run top-9 the last repair round swapped the pins of two cells
+# and nothing else, and their old wires would have been kept.
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -303,6 +303,36 @@ the placed standard-cell area.
      - 122 (first round)
      - n/a
      - n/a
+   * - top-9
+     - b1863aa
+     - cotdr
+     - routed-database repair
+     - -0.109 (extracted, after the repair)
+     - +0.051 (extracted)
+     - 0
+     - 0 (every round)
+     - n/a
+     - n/a
+   * - signoff-clean-6
+     - b1863aa
+     - tone_channel
+     - sign-off, SIGNOFF PASS
+     - +0.079 / 0
+     - +0.016
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - signoff-clean-6
+     - b1863aa
+     - cotdr
+     - sign-off, SIGNOFF FAIL (slack open)
+     - -0.107 / -0.196, 3 endpoints
+     - +0.051
+     - 0
+     - 0
+     - n/a
+     - 635,380
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -335,7 +365,11 @@ off again, its top equalled top-6 through global routing, and it was stopped
 in the second round of detailed routing (2026-12-27-top-5.rst). top-7 took
 top-6's synthesis through the flow of fc08182 in a trial build folder, and
 top-8 took it through the same flow with the top's scan chains walked by
-clock net.
+clock net. top-9 took top-8's placement on from the tree stage with no rule on
+the subtree roots, at 6 threads in a trial build folder, and signoff-clean-6
+is the sixth clean run, at b1863aa, whose top equalled top-9 through the
+routed-database repair and was the first top since top-4 to reach sign-off
+(2026-12-27-top-9.rst).
 
 Records
 -------
@@ -376,6 +410,10 @@ Records
   stage, carry-save products, byte counters and free CORDIC tags, the repair
   on global routes without rebuffer chains, and the detailed-routing hotspot
   in front of a partition's pin group.
+* 2026-12-27-top-9.rst: the routing markers on the gated subtrees' root
+  nets, the tree without their rule, the first top sign-off since top-4
+  (signoff-clean-6), and the routed-database repair in rounds around cells
+  held at their size.
 
 RTL freeze
 ----------

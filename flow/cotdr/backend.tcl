@@ -65,12 +65,16 @@ set drt_violations_allowed 200
 
 # timing repair on the routed wires
 set eco_hold_margin 0.03
-# The reroute after the first round took 0.041 ns of the repair's estimate on the trial
-# of run top-9 (+0.006 ns to -0.035 ns), so the repair aims 0.05 ns above zero.
-set eco_setup_margin 0.05
+# The reroute of the changed nets takes back part of what the repair estimates: on the
+# trials of run top-9, 0.041 ns (+0.006 to -0.035 ns) with a margin of 0 and 0.18 ns
+# (+0.151 to -0.031 ns) with 0.15, after which every endpoint but one kept +0.01 ns.
+set eco_setup_margin 0.15
 set eco_setup_attempts 10
 set eco_global_route 1
 set eco_setup_buffering 1
+# setup endpoints on a last net of more than this load get a buffer at its driver
+set eco_long_net_cap 0.050
+set eco_long_net_buffer sg13g2_buf_4
 # The resizer's buffer removal crashed (signal 11) in the first setup repair of run
 # top-3, so every setup repair on the routed top keeps its buffers.
 set eco_setup_keep_buffers 1

@@ -30,10 +30,24 @@ module loop_filter #(
   logic                 sum_clk;
   logic                 corr_clk;
 
+  // KI_SHIFT is a copy taken as a trace starts, static during the trace, and no
+  // measurement reaches the filter in the cycle after a start. A register of its
+  // own on the free-running clock starts the shift's paths there, and not at the
+  // later clock of the copy's gated branch.
+  logic [3:0] ki_shift_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ki_shift_q <= '0;
+    end else begin
+      ki_shift_q <= ki_shift;
+    end
+  end
+
   // a clear drops every measurement inside the filter
   assign accept       = in_valid & enable & !clear;
   assign angle_wide   = 32'(in_angle);
-  assign integral_sum = integral[in_tone] + (angle_wide << ki_shift);
+  assign integral_sum = integral[in_tone] + (angle_wide << ki_shift_q);
 
   // the gate also opens during reset, so the reset value loads on a clock
   // edge even where the reset pin never toggles in simulation

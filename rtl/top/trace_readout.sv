@@ -28,6 +28,20 @@ module trace_readout (
 
   assign issue = reading && reserved != 3'd4;
 
+  // BINS is a copy taken as a trace starts, static during the trace, and the
+  // readout starts after the trace's last shot. The index of the last bin has a
+  // register of its own on the free-running clock, so that the compare does not
+  // start at the later clock of the copy's gated branch.
+  logic [10:0] last_bin;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      last_bin <= '0;
+    end else begin
+      last_bin <= bin_count - 11'd1;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       reading      <= 1'b0;
@@ -46,7 +60,7 @@ module trace_readout (
       end else if (issue) begin
         bins_rd_en[read_tone] <= 1'b1;
         bins_rd_addr          <= read_bin;
-        if (11'(read_bin) == bin_count - 11'd1) begin
+        if (11'(read_bin) == last_bin) begin
           read_bin  <= '0;
           read_tone <= read_tone + 2'd1;
           if (read_tone == 2'd3) begin

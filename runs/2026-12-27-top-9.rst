@@ -1,0 +1,175 @@
+Top-9 and signoff-clean-6: subtree roots without a rule, and the routed repair
+=============================================================================
+
+Top-8's first detailed routing round ended at 122 markers and top-7's third
+at 212, and no top had reached its routed-database repair since top-4. This
+record gives the cause of those markers, the change of commit b1863aa, the
+trial top-9 built on it, the sixth clean run signoff-clean-6 at the same
+commit, and the change to the routed-database repair of commit eb4d60b.
+
+Cause of the markers
+--------------------
+
+The markers of both runs were read from their routing reports
+(6_2_route_drc.rpt) by the nets that each one names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Markers
+     - On a clock subtree's root net
+     - Of those, ADC FIFO word gates
+     - Of those, trace buffer gates
+   * - top-7 (third round)
+     - 212
+     - 155
+     - 145
+     - 10
+   * - top-8 (first round)
+     - 122
+     - 90
+     - 46
+     - 44
+
+Each of those nets is ``clknet_0_`` below a clock gate: the net from the
+root buffer of a gated subtree to its first branch buffers. The tree builder
+gives every such root a non-default rule of double spacing (203 nets with a
+rule in top-8's global-route database, 191 of them the tree builder's
+``CTS_NDR_*``, 12 the trunk's own ``clock_trunk``). The subtrees of the ADC
+FIFO words and the trace buffers are small (28 and 48 sinks) and lie in the
+north spine and beside the west pins among dense logic, where the wider
+spacing could not be met: 90 of top-8's markers were Metal2 spacing faults
+and 32 shorts, all in the spine box at x 1,600 to 1,800 um, y 1,100 to
+1,800 um.
+
+Change (b1863aa)
+~~~~~~~~~~~~~~~~
+
+The top builds its tree with ``-apply_ndr none`` (``cts_apply_ndr`` in
+flow/cotdr/backend.tcl). The trunk keeps its own double-spacing rule, which
+clock_trunk.tcl assigns. The partition's tree is unchanged.
+
+Top-9
+-----
+
+Top-9 took top-8's placement (flow of 41fe263) on from the tree stage with
+the change, at 6 OpenROAD threads in a trial build folder. signoff-clean-6,
+``make signoff THREADS=8`` in a clean clone of b1863aa with an empty build
+folder, started at 13:50 UTC, equalled it report for report through the
+routed-database repair: the same tree, global-route and repair figures, and
+the same violation count after every routing pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS, slow (ns)
+     - Hold WNS, fast (ns)
+     - Note
+   * - after the tree
+     - +0.186 / 0
+     - +0.076
+     - 706 hold cells (top-8: 707)
+   * - global route, after its repair
+     - -0.080 / -0.267, 8 endpoints
+     - +0.071
+     - ``product_shared[4]`` into CORDIC stage 0
+   * - detailed route, extracted
+     - -0.434 by the repair's report
+     - +0.051
+     - trace readout, loop filter, product
+
+Detailed routing converged in its first round, and in each of the two
+antenna rounds after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Violations after each pass
+   * - first
+     - 16,541, 6,618, 6,053, 227, 8, 8, 0
+   * - after 48 diodes on 37 antenna nets
+     - 1,092, 136, 78, 1, 1, 0
+   * - after 5 diodes on 2 antenna nets
+     - 247, 39, 30, 0
+
+One antenna net was left for the routed-database repair. The stage took 41
+minutes in top-9 (6 threads, beside other runs) and 25 in signoff-clean-6
+(8 threads).
+
+Routed-database repair
+~~~~~~~~~~~~~~~~~~~~~~
+
+On the extracted wires (capacitance x1.12 at the slow corner, as at
+sign-off) the worst setup paths were a configuration register into the
+trace readout, the loop filter's shift select and one product bit:
+
+::
+
+    u_trace_readout.read_tone[1]$_DFFE_PN0P_/D   -0.26 (VIOLATED)
+    u_trace_readout.read_tone[0]$_DFFE_PN0P_/D   -0.22 (VIOLATED)
+    u_trace_readout.read_bin[1]$_DFFE_PN0P_/D    -0.04 (VIOLATED)
+    u_drift_tracker.product_imag[31]$_DFF_P_/D   -0.04 (VIOLATED)
+
+The trace readout path starts at ``cfg_bins[1]``, a core register on a gated
+branch whose clock arrives at 3.347 ns, and ends at ``read_tone[1]`` on the
+free tree at 2.527 ns, through 5.5 ns of minimum-size gates. The first
+repair round sized three cells and met setup by its own estimate. The top's
+legalization holds every cell that the repair left alone and gives a
+resized cell its former size and place if it would move more than 15 um;
+the one resize on this path found room only 74 um away and was given back,
+so setup went from the repair's +0.0 to -0.059 ns after placement. Since the
+repair had met its margin, its buffering pass did not run. The second round
+then read -0.109 ns, resized two cells, gave one back again and ended at
+-0.109 ns. That is signoff-clean-6's routed top.
+
+Change (eb4d60b)
+~~~~~~~~~~~~~~~~
+
+* While the legalization gives cells back and setup misses the margin, those
+  cells are held at their size and the repair runs again around them (with
+  buffering at the top), up to three rounds (``eco_place_rounds``).
+* A cell whose pins the repair swapped, without moving or resizing it, kept
+  its old wires: the change list compared place and size only. In top-9's
+  second round the repair swapped the pins of two cells and nothing else,
+  and the stage reported nothing to route again. The list now also compares
+  each cell's nets pin by pin, so such a cell's nets are routed again.
+* The top's repair aims at +0.05 ns (``eco_setup_margin``, 0 before), for
+  the 0.041 ns that the reroute took from the repair's estimate in the first
+  trial of the rounds (+0.006 ns after placement, -0.035 ns extracted).
+
+On top-9's routed database the first round with the rounds and the full
+change list sized 5 cells, inserted 6 buffers in its third round, reached
++0.074 ns after placement and routed 23 changed cells again.
+
+signoff-clean-6
+---------------
+
+``make signoff THREADS=8`` ran in a clean clone of b1863aa. Its partition
+was built in 1,779 s and signed off again (SIGNOFF PASS, 30 checks passed,
+setup +0.079 ns, hold +0.016 ns, the figures of signoff-clean-2 to -5).
+Once top-9 had shown the routed repair's outcome, the make run was stopped at
+15:17 UTC, and its top's build went on alone to its final stage. ``signoff
+run signoff/cotdr.toml -j 4`` was then run on that build with its own output
+folder, without ``--record``, so the project's own scripts (flat timing,
+clock tree, ADC capture, scan shift, four-state, outline, TopMetal2, IR) did
+not run on it. The sign-off took 1,805 s (started 15:25 UTC):
+
+::
+
+    OPEN  slack        35 of 36 items passed, 802 s
+            fail setup/func/slow_1p08V_125C: -0.10695 ns (at least 0),
+            cfg_bins[1]$_DFF_PN0_/Q to u_trace_readout.read_tone[1]$_DFFE_PN0P_/D;
+            3 of 9092 endpoints miss, by 0.1956 ns in all
+    FAIL  record       11 of 18 items passed, 0 s
+    SIGNOFF FAIL cotdr (not signed off): 29 passed; failed: record; open: slack;
+    not applicable: frozen, rebuilt, faults
+
+Every other group passed at the top, among them drc, lvs, antenna, routing,
+electrical, equiv, gatesim, clocks, ir, power, bench, coverage and mutants.
+The record group compares the figures with the last ones in
+runs/signoff.csv, which that run did not write; ``make signoff`` records
+them. Hold at the fast corner is +0.051 ns. The cell area is 635,380 um2,
+the wire length 2.62 m and the power 124.92 mW with the four partitions.
