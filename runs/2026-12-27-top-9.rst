@@ -173,3 +173,93 @@ The record group compares the figures with the last ones in
 runs/signoff.csv, which that run did not write; ``make signoff`` records
 them. Hold at the fast corner is +0.051 ns. The cell area is 635,380 um2,
 the wire length 2.62 m and the power 124.92 mW with the four partitions.
+
+signoff-clean-7
+---------------
+
+``make signoff THREADS=8`` in a clean clone of eb4d60b with an empty build
+folder, started at 15:17:50 UTC, ended at 17:13 UTC (1 h 55 min) with 9 steps
+passed and 2 failed (flat_timing, signoff_cotdr).
+
+* tone_channel: SIGNOFF PASS, 30 checks passed, built in 1,562 s. Setup
+  +0.084 ns, hold +0.016 ns. The change list of the routed repair (a cell
+  whose pins lie on other nets counts as changed) reroutes the nets of the
+  partition's four swapped cells, so its layout differs from signoff-clean-6
+  and the top was built on other views.
+* cotdr: SIGNOFF OPEN, 29 checks passed (drc, lvs, antenna, routing,
+  electrical, equiv, gatesim, clocks, ir, power, bench, coverage, mutants
+  among them), slack open:
+
+  ::
+
+      OPEN  slack        35 of 36 items passed, 816 s
+              fail setup/func/slow_1p08V_125C: -0.89629 ns (at least 0),
+              cfg_bins[0]$_DFF_PN0_/Q to u_trace_readout.read_tone[1]$_DFFE_PN0P_/D;
+              26 of 9092 endpoints miss, by 11.96 ns in all
+
+  Hold at the fast corner +0.066 ns. The top read -0.454 ns over 15
+  endpoints at global route (``cfg_ki_shift[0]`` to ``integral_q[31]``),
+  routed in three rounds to no marker, and its routed repair began at
+  -0.966 ns and ended its second round at -0.160 ns by its own estimate.
+* Own checks: flat timing func slow -0.900 ns over 26 endpoints, all from
+  ``cfg_bins[0]`` into the trace readout's ``read_tone`` and ``read_bin``;
+  func fast, shift slow and shift fast pass. Clock tree: insertion 3.850 ns
+  (limit 5.1), partition skew 0.511 ns (0.6), skew over every sink 1.142 ns
+  at the slow corner (0.8, fails), from ``u_sweep_plan.g_sram[1]`` to
+  ``shot_freq[92]``. ADC capture, scan shift, four-state, outline and
+  channel, TopMetal2 and IR drop pass; the pin statement reads setup 0.625
+  ns and hold 0.303 ns against the ADC's 5.0 and 1.0 ns.
+
+The launch clock of ``cfg_bins[0]`` arrives at 3.671 ns, on the gated branch
+of the sequencer's copy gate, and the capture clock of ``read_tone[1]`` at
+2.599 ns: 1.07 ns of the path's loss is that skew.
+
+Estimate and reroute
+~~~~~~~~~~~~~~~~~~~~
+
+The routed repair judges its moves on the extracted parasitics of the
+round before. Its cells and buffers are legalized with every other cell
+held, and the nets on them are routed again afterwards. The figure after
+the reroute was worse than the repair's own each time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed database, margin
+     - Round 1, repair's estimate
+     - Round 2, extracted
+   * - top-9, 0 ns
+     - +0.006 ns
+     - -0.035 ns
+   * - top-9, 0.15 ns
+     - +0.151 ns
+     - -0.031 ns
+   * - signoff-clean-7, 0 ns (its own run)
+     - -0.160 ns
+     - -0.754 ns
+   * - signoff-clean-7, 0.15 ns (trial)
+     - +0.036 ns
+     - -0.534 ns
+
+The cause of the 0.5 to 0.6 ns on signoff-clean-7's database was not found.
+In the trial with the 0.15 ns margin every endpoint but one of top-9 kept
++0.01 ns once routed again; the one left was ``product_imag[31]``, whose
+xor2_1 (the kit has no larger xor) drives 79 fF to its flop 280 um away,
+and which the repair could not buffer (RSZ-0075 on the path's drivers).
+
+Change (b16f248)
+~~~~~~~~~~~~~~~~
+
+* DR25 of the design review: the trace readout registers ``BINS - 1`` and
+  the loop filter registers ``KI_SHIFT`` on the free-running clock. Both
+  copies are static during a trace, so nothing changes at the ports. Run
+  rtl-9, ``signoff run signoff/cotdr.toml --only
+  design,bench,coverage,mutants`` on the changed RTL: design 14 of 14,
+  bench 16 of 16, coverage 8 of 8 (890 points), mutants 2 of 2 with the
+  same two survivors as before (``offset_valid`` without reset, byte 1's
+  step of ``VOID_COUNT``).
+* The routed repair at the top aims at +0.15 ns, and first buffers each
+  setup endpoint whose last net has no other load and more than 50 fF, at
+  that net's driver.
+* The partition's repair is the same as in eb4d60b, so its layout is that
+  of signoff-clean-7.

@@ -333,6 +333,26 @@ the placed standard-cell area.
      - 0
      - n/a
      - 635,380
+   * - signoff-clean-7
+     - eb4d60b
+     - tone_channel
+     - sign-off, SIGNOFF PASS
+     - +0.084 / 0
+     - +0.016
+     - 0
+     - 0
+     - n/a
+     - 520,270
+   * - signoff-clean-7
+     - eb4d60b
+     - cotdr
+     - sign-off, SIGNOFF OPEN (slack)
+     - -0.896 / -11.96, 26 endpoints
+     - +0.066
+     - 0
+     - 0
+     - n/a
+     - 637,400
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -369,7 +389,10 @@ clock net. top-9 took top-8's placement on from the tree stage with no rule on
 the subtree roots, at 6 threads in a trial build folder, and signoff-clean-6
 is the sixth clean run, at b1863aa, whose top equalled top-9 through the
 routed-database repair and was the first top since top-4 to reach sign-off
-(2026-12-27-top-9.rst).
+(2026-12-27-top-9.rst). signoff-clean-7 is the seventh clean run, at eb4d60b,
+the first whole ``make signoff`` to end with every step run (1 h 55 min); its
+top was built on a partition whose repair had rerouted its swapped cells (same
+record).
 
 Records
 -------
