@@ -263,3 +263,74 @@ Change (b16f248)
   that net's driver.
 * The partition's repair is the same as in eb4d60b, so its layout is that
   of signoff-clean-7.
+
+signoff-clean-8
+---------------
+
+``make signoff THREADS=8`` in a clean clone of b16f248 with an empty build
+folder, started at 16:59:49 UTC.
+
+* tone_channel: built in 1,241 s, SIGNOFF PASS with 30 checks passed and
+  the figures of signoff-clean-7 (setup +0.084 ns, hold +0.016 ns), since
+  its flow and RTL did not change.
+* cotdr: built in 4,196 s. After the tree +0.104 ns with 623 hold cells;
+  -0.267 ns over 8 endpoints at global route, all from
+  ``sign_select_x`` into CORDIC stage 0; the configuration paths of
+  signoff-clean-7 are gone. Detailed routing stopped on 31 markers in each
+  of its three rounds (22 spacing faults and 9 shorts on the trunk's
+  ``clktrunk_centre_out``, with its double-spacing rule, among the drift
+  tracker's operand and measurement nets at x 1,700 to 1,900 um, y 1,000 to
+  1,100 um), and the routed repair's reroute ended with none. The repair
+  began at -0.800 ns, buffered 6 long last nets (up to 132 fF) and reached
+  +0.153 ns by its estimate; its second round began at -0.124 ns, buffered
+  2 more and reached +0.105 ns. The final stage's own report, on the final
+  extraction at the kit's nominal capacitance, reads +0.073 ns; the same
+  extraction at 1.12 times, as sign-off takes it, reads -0.12 ns over 4
+  endpoints (CORDIC stage 0 ``out_x[24]``, ``product_real[31]``, ``out_x[25]``,
+  ``operand_a_sum[15]``).
+
+It ended at 18:58 UTC (1 h 59 min) with 9 steps passed and 2 failed
+(flat_timing, signoff_cotdr):
+
+::
+
+    OPEN  slack        35 of 36 items passed, 249 s
+            fail setup/func/slow_1p08V_125C: -0.12257 ns (at least 0),
+            u_drift_tracker.sign_select_x$_DFF_P_/Q to
+            u_drift_tracker.g_cordic[0].u_stage.out_x[24]$_DFF_P_/D;
+            4 of 9123 endpoints miss, by 0.3403 ns in all
+    FAIL  clocks       20 of 22 items passed, 616 s
+            fail slew/func/typ_1p20V_25C: 163.57 ps (at most 150),
+            lost_count[6]$_DFFE_PN0P_/CLK; 1 of 4104 pins over
+    SIGNOFF FAIL cotdr (not signed off): 28 passed; failed: clocks; open: slack;
+    not applicable: frozen, rebuilt, faults, record
+
+* Hold +0.065 ns at the fast corner. Cell area 636,809 um2, power 125.4 mW
+  with the partitions, 31,100 cells synthesized.
+* ``lost_count[6]`` (adc_clk) hangs on the far-leaf buffer ``clkfar_9``
+  with seven flops at x 1,300 to 1,420 um, while it lies at x 648 um. The
+  far-leaf step puts its buffer at the sinks' centroid, which leaves one
+  distant sink on a 650 um wire. Not fixed.
+* Own checks: flat timing func slow -0.123 ns over 4 endpoints, the paths of
+  sign-off; func fast (hold +0.016 ns), shift slow and shift fast pass.
+  Clock tree: insertion 3.580 ns slow and 1.623 ns fast; partition skew
+  0.511 and 0.212 ns; skew over every sink 0.989 ns slow (fails, 0.8) and
+  0.450 ns fast, from ``u_sweep_plan.g_sram[1]`` to a tag register of CORDIC
+  stage 0. ADC capture passes (insertion 2.119 and 0.861 ns, lane skew
+  0.027 and 0.010 ns, pin statement setup 0.576 ns and hold 0.464 ns). Scan
+  shift, four-state, outline and channel, TopMetal2 and IR drop pass.
+* The figures of this run are in runs/signoff.csv (``signoff run --record``).
+
+Open after this record
+----------------------
+
+* Top setup: the four endpoints above. The routed repair's estimate is
+  still 0.2 to 0.3 ns better than the extraction after its reroute, and a
+  long-net buffer at a driver leaves the long wire on the buffer (146 fF in
+  the second round).
+* One adc_clk pin over the clock slew limit at the typical corner.
+* The block skew over every sink: the gated branches come about 1 ns after
+  the free-running leaves.
+* The flow's final timing report reads the extraction at the kit's nominal
+  capacitance, not at sign-off's 1.12 times, so it reads 0.2 ns better than
+  sign-off at the top.

@@ -353,6 +353,26 @@ the placed standard-cell area.
      - 0
      - n/a
      - 637,400
+   * - signoff-clean-8
+     - b16f248
+     - tone_channel
+     - sign-off, SIGNOFF PASS
+     - +0.084 / 0
+     - +0.016
+     - 0
+     - 0
+     - n/a
+     - 520,270
+   * - signoff-clean-8
+     - b16f248
+     - cotdr
+     - sign-off, SIGNOFF FAIL (clocks; slack open)
+     - -0.123 / -0.340, 4 endpoints
+     - +0.065
+     - 0
+     - 0
+     - n/a
+     - 636,809
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -392,7 +412,8 @@ routed-database repair and was the first top since top-4 to reach sign-off
 (2026-12-27-top-9.rst). signoff-clean-7 is the seventh clean run, at eb4d60b,
 the first whole ``make signoff`` to end with every step run (1 h 55 min); its
 top was built on a partition whose repair had rerouted its swapped cells (same
-record).
+record). signoff-clean-8 is the eighth, at b16f248, with the free-clock copies
+of DR25 (same record).
 
 Records
 -------
