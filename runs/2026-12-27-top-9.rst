@@ -1,5 +1,5 @@
-Top-9 and signoff-clean-6: subtree roots without a rule, and the routed repair
-=============================================================================
+Top-9 and signoff-clean-6 to -8: subtree roots without a rule, the routed repair and DR25
+=========================================================================================
 
 Top-8's first detailed routing round ended at 122 markers and top-7's third
 at 212, and no top had reached its routed-database repair since top-4. This
