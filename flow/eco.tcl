@@ -164,6 +164,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 515 "$advanced SRAM clock delay buffers taken out"
 
+
 # long single-load nets
 # A net with one load and more than eco_long_net_cap on a path that misses the setup
 # margin is buffered at its driver, if the level gives eco_long_net_cap. Where that
@@ -332,6 +333,134 @@ for {set round 1} {[info exists eco_place_rounds] && $round <= $eco_place_rounds
 }
 foreach inst $held_at_size { $inst setDoNotTouch 0 }
 
+# early SRAM clocks
+# Every core clock sink of the block, the partitions' registers and SRAMs included,
+# must arrive within the block's skew limit of every other. The tree builder clocks
+# the top's plan SRAMs ahead of its registers: on signoff-clean-9 the two were clocked
+# at 2.360 and 2.465 ns (mean of the early and late arrival at the slow corner), 0.16
+# to 0.27 ns before the next sink, and with the latest register at 3.359 ns the skew
+# over the block was 0.999 ns against 0.8 ns. Where a level gives eco_skew_limit, the
+# latest sink less eco_skew_limit and plus eco_skew_margin is a floor, and each SRAM
+# clocked below it gets a cell in front of its clock pin, the one of
+# eco_clock_delay_cells (by delay, in the order given) that comes nearest the floor
+# while its inputs keep eco_hold_margin of hold at both corners and it stays
+# eco_skew_margin ahead of the latest sink, and another while it is still below, up to
+# eco_sram_delay_limit cells. On the trial of run top-11 a buf_1 left the plan SRAM
+# g_sram[1] short of its floor and the next cell, a dlygate4sd1_1, took it 0.28 ns
+# past it. The read paths give that delay out of their setup slack (0.278 and 0.953 ns
+# on signoff-clean-9), so this step comes after the repair above: on that trial, run
+# ahead of it, the read paths' wires took 89 long-net buffers and the repair stopped
+# in the global router (GRT-0228). The registers that those paths reach get later
+# capture clocks below.
+proc scene_arrival {pin_name scene min_max} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set arrival ""
+  set paths [$vertex path_iterator rise $min_max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] ne $scene} continue
+    if {$arrival eq "" || ($min_max eq "max" ? [$path arrival] > $arrival : [$path arrival] < $arrival)} {
+      set arrival [$path arrival]
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} { utl::error FLW 534 "no $scene clock arrival at $pin_name" }
+  return [sta::time_sta_ui $arrival]
+}
+# the mean of a clock pin's early and late arrival at the slow corner, as the block's
+# skew is judged
+proc slow_mean_arrival {pin_name} {
+  expr {([scene_arrival $pin_name func_slow min] + [scene_arrival $pin_name func_slow max]) / 2.0}
+}
+proc input_hold {name} {
+  set hold 1e9
+  foreach pin [get_pins $name/*] {
+    if {[get_property $pin direction] ne "input" || [string match */A_CLK [get_full_name $pin]]} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $hold} { set hold $slack }
+  }
+  return $hold
+}
+set sram_delays 0
+if {[info exists eco_skew_limit]} {
+  sta::worst_slack_cmd max
+  # the level's own sinks, then those inside its partitions, from the level's
+  # partition_sink_ranges (its flow/LEVEL/eco.tcl)
+  set sink_low 1e9
+  set sink_high -1e9
+  set sram_pins {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $eco_skew_clock]] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] &&
+        ![string match */A_CLK [get_full_name $pin]]} continue
+    set name [get_full_name $pin]
+    set arrival [slow_mean_arrival $name]
+    if {[string match */A_CLK $name]} { dict set sram_pins $name $arrival }
+    set sink_low [expr {min($sink_low, $arrival)}]
+    set sink_high [expr {max($sink_high, $arrival)}]
+  }
+  if {[llength [info procs partition_sink_ranges]]} {
+    foreach range [partition_sink_ranges] {
+      set sink_low [expr {min($sink_low, [lindex $range 0])}]
+      set sink_high [expr {max($sink_high, [lindex $range 1])}]
+    }
+  }
+  set sram_floor [expr {$sink_high - $eco_skew_limit + $eco_skew_margin}]
+  set sram_top [expr {$sink_high - $eco_skew_margin}]
+  utl::info FLW 535 [format "core clock sinks from %.3f to %.3f ns at the slow corner, skew %.3f ns; SRAM clock floor %.3f ns" \
+    $sink_low $sink_high [expr {$sink_high - $sink_low}] $sram_floor]
+  dict for {clock_pin arrival} $sram_pins {
+    if {$arrival >= $sram_floor} continue
+    set name [file dirname $clock_pin]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    set clock_iterm [$inst findITerm A_CLK]
+    set start $arrival
+    set start_read [read_slack $name]
+    set start_hold [input_hold $name]
+    for {set cell 0} {$cell < $eco_sram_delay_limit && $arrival < $sram_floor} {incr cell} {
+      set upstream [$clock_iterm getNet]
+      lassign [$clock_iterm getAvgXY] found x y
+      insert_buffer -buffer_cell [lindex $eco_clock_delay_cells 0] -net [get_nets [$upstream getName]] \
+        -load_pins [get_pins $clock_pin] \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+                        [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name eco_sram_clock_$sram_delays -net_name eco_sram_clock_net_$sram_delays
+      set delay_net [$clock_iterm getNet]
+      $delay_net setSigType CLOCK
+      set delay_cell ""
+      foreach iterm [$delay_net getITerms] {
+        if {[$iterm isOutputSignal]} { set delay_cell [$iterm getInst] }
+      }
+      set best ""
+      set best_distance 1e9
+      foreach master $eco_clock_delay_cells {
+        $delay_cell swapMaster [[ord::get_db] findMaster $master]
+        sta::worst_slack_cmd max
+        set new_arrival [slow_mean_arrival $clock_pin]
+        if {$new_arrival > $sram_top || [input_hold $name] < $eco_hold_margin} break
+        if {abs($new_arrival - $sram_floor) < $best_distance} {
+          set best $master
+          set best_distance [expr {abs($new_arrival - $sram_floor)}]
+        }
+        if {$new_arrival >= $sram_floor} break
+      }
+      if {$best eq ""} {
+        $clock_iterm disconnect
+        odb::dbInst_destroy $delay_cell
+        odb::dbNet_destroy $delay_net
+        $clock_iterm connect $upstream
+        break
+      }
+      $delay_cell swapMaster [[ord::get_db] findMaster $best]
+      sta::worst_slack_cmd max
+      set arrival [slow_mean_arrival $clock_pin]
+      incr sram_delays
+    }
+    utl::info FLW 536 [format "%s: clock %.3f to %.3f ns, read setup %.3f to %.3f ns, input hold %.3f to %.3f ns" \
+      $name $start $arrival $start_read [read_slack $name] $start_hold [input_hold $name]]
+  }
+}
+utl::info FLW 537 "$sram_delays SRAM clock delay cells added"
+
 # capture clocks later
 # Where a level gives eco_clock_delay_cells, each register that still misses the setup
 # margin gets a cell of its own in front of its clock pin, the smallest of those cells
@@ -438,7 +567,7 @@ if {[info exists eco_clock_delay_cells]} {
 }
 utl::info FLW 530 "$clock_delays registers clocked later"
 # What a later clock leaves is sized once more, on the paths into those registers.
-if {$clock_delays} {
+if {$clock_delays || $sram_delays} {
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
     repair_setup -setup_margin $eco_setup_margin -skip_buffering
   }

@@ -85,9 +85,18 @@ set eco_setup_keep_buffers 1
 # repair rounds around resized cells that found no room (flow/eco.tcl)
 set eco_place_rounds 3
 # registers still short of the setup margin get one of these, smallest delay first, in
-# front of their clock pin (flow/eco.tcl), up to so many registers a round
+# front of their clock pin (flow/eco.tcl), up to so many registers a round; the
+# registers behind the SRAM read paths that the early SRAM clocks below shorten come on
+# top of the drift tracker's
 set eco_clock_delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set eco_clock_delay_limit 50
+set eco_clock_delay_limit 100
+# The block's core clock skew limit of the specification (0.8 ns, every sink, at both
+# corners), less a margin for the reroute: SRAMs clocked earlier than the latest sink
+# less that window get delay cells on their clock pins, up to so many each (flow/eco.tcl)
+set eco_skew_clock core_clk
+set eco_skew_limit 0.8
+set eco_skew_margin 0.06
+set eco_sram_delay_limit 2
 # nets that the repair changes are estimated from their global routes (flow/eco.tcl);
 # the partition meets its targets without it (signoff-clean-8) and is left as it was
 set eco_net_estimate 1

@@ -53,3 +53,20 @@ proc place_changed {before orient_before} {
   utl::info FLW 521 [format "worst setup %.3f ns, hold %.3f ns (slow) and %.3f ns (fast) after placement" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [worst_hold func_slow] [worst_hold func_fast]]
 }
+
+# The partitions' core clock sinks for the block's skew window (flow/eco.tcl, early
+# SRAM clocks): each partition's clock pin arrival plus the earliest and latest mean
+# arrival inside it, from its slow view, as the tree's balance reads them
+# (flow/cotdr/clock_balance.tcl).
+proc partition_sink_ranges {} {
+  set file [open build/tone_channel/tone_channel_latency_slow.txt]
+  lassign [string trim [read $file]] mean earliest latest
+  close $file
+  set ranges {}
+  foreach pin [get_pins u_tone*/core_clk] {
+    set arrival [slow_mean_arrival [get_full_name $pin]]
+    lappend ranges [list [expr {$arrival + $earliest}] [expr {$arrival + $latest}]]
+  }
+  if {[llength $ranges] != 4} { utl::error FLW 538 "[llength $ranges] partition clock pins, not 4" }
+  return $ranges
+}
