@@ -367,7 +367,12 @@ four instances the worst slack with the views is compared with the flat slack.
      - -0.151 to +0.103
 
 The views are thus up to 0.55 ns optimistic for setup and up to 0.10 ns for
-hold on a boundary path. Flat timing checks every boundary path at each
+hold on a boundary path. Views written from the partition's parasitics at
+sign-off's scale, 1.12 at the slow corner and 0.88 at the fast one (trial Z
+of run top-11, on signoff-clean-9's partition), gave the same largest setup
+optimism, 0.550 ns at ``u_tone1/drift_corr[22]``, so the scale is not its
+cause; they took the largest fast hold optimism from 0.103 to 0.041 ns. The
+flow still writes the views from the nominal parasitics. Flat timing checks every boundary path at each
 sign-off, and the boundary paths keep at least 0.427 ns of setup at the slow
 corner and 0.169 ns of hold at the fast corner there, so no boundary path is
 short. The setup optimism is larger than that smallest setup slack, so timing

@@ -333,6 +333,31 @@ for {set round 1} {[info exists eco_place_rounds] && $round <= $eco_place_rounds
 }
 foreach inst $held_at_size { $inst setDoNotTouch 0 }
 
+# a delay cell in front of one clock pin, the first of eco_clock_delay_cells, at the
+# pin and on a clock net of its own: the cell, its output net and the net ahead of it
+proc add_clock_delay {clock_iterm pin_name buffer_name net_name} {
+  global eco_clock_delay_cells
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set upstream [$clock_iterm getNet]
+  lassign [$clock_iterm getAvgXY] found x y
+  insert_buffer -buffer_cell [lindex $eco_clock_delay_cells 0] -net [get_nets [$upstream getName]] \
+    -load_pins [get_pins $pin_name] -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name $buffer_name -net_name $net_name
+  set delay_net [$clock_iterm getNet]
+  $delay_net setSigType CLOCK
+  foreach iterm [$delay_net getITerms] {
+    if {[$iterm isOutputSignal]} { return [list [$iterm getInst] $delay_net $upstream] }
+  }
+  utl::error FLW 539 "no delay cell in front of $pin_name"
+}
+proc remove_clock_delay {clock_iterm delay} {
+  lassign $delay delay_cell delay_net upstream
+  $clock_iterm disconnect
+  odb::dbInst_destroy $delay_cell
+  odb::dbNet_destroy $delay_net
+  $clock_iterm connect $upstream
+}
+
 # early SRAM clocks
 # Every core clock sink of the block, the partitions' registers and SRAMs included,
 # must arrive within the block's skew limit of every other. The tree builder clocks
@@ -417,19 +442,8 @@ if {[info exists eco_skew_limit]} {
     set start_read [read_slack $name]
     set start_hold [input_hold $name]
     for {set cell 0} {$cell < $eco_sram_delay_limit && $arrival < $sram_floor} {incr cell} {
-      set upstream [$clock_iterm getNet]
-      lassign [$clock_iterm getAvgXY] found x y
-      insert_buffer -buffer_cell [lindex $eco_clock_delay_cells 0] -net [get_nets [$upstream getName]] \
-        -load_pins [get_pins $clock_pin] \
-        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
-                        [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-        -buffer_name eco_sram_clock_$sram_delays -net_name eco_sram_clock_net_$sram_delays
-      set delay_net [$clock_iterm getNet]
-      $delay_net setSigType CLOCK
-      set delay_cell ""
-      foreach iterm [$delay_net getITerms] {
-        if {[$iterm isOutputSignal]} { set delay_cell [$iterm getInst] }
-      }
+      set delay [add_clock_delay $clock_iterm $clock_pin eco_sram_clock_$sram_delays eco_sram_clock_net_$sram_delays]
+      set delay_cell [lindex $delay 0]
       set best ""
       set best_distance 1e9
       foreach master $eco_clock_delay_cells {
@@ -444,10 +458,7 @@ if {[info exists eco_skew_limit]} {
         if {$new_arrival >= $sram_floor} break
       }
       if {$best eq ""} {
-        $clock_iterm disconnect
-        odb::dbInst_destroy $delay_cell
-        odb::dbNet_destroy $delay_net
-        $clock_iterm connect $upstream
+        remove_clock_delay $clock_iterm $delay
         break
       }
       $delay_cell swapMaster [[ord::get_db] findMaster $best]
@@ -522,21 +533,10 @@ if {[info exists eco_clock_delay_cells]} {
     if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
     set clock_iterm [$inst findITerm CLK]
     if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
-    set leaf [$clock_iterm getNet]
     lassign [register_slacks $name] setup launch hold
     if {$setup >= $eco_setup_margin} continue
-    lassign [$clock_iterm getAvgXY] found x y
-    insert_buffer -buffer_cell [lindex $eco_clock_delay_cells 0] -net [get_nets [$leaf getName]] \
-      -load_pins [get_pins $name/CLK] \
-      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
-                      [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-      -buffer_name eco_clock_$clock_delays -net_name eco_clock_net_$clock_delays
-    set delay_net [$clock_iterm getNet]
-    $delay_net setSigType CLOCK
-    set delay_cell ""
-    foreach iterm [$delay_net getITerms] {
-      if {[$iterm isOutputSignal]} { set delay_cell [$iterm getInst] }
-    }
+    set delay [add_clock_delay $clock_iterm $name/CLK eco_clock_$clock_delays eco_clock_net_$clock_delays]
+    set delay_cell [lindex $delay 0]
     set best ""
     set best_setup $setup
     foreach master $eco_clock_delay_cells {
@@ -551,10 +551,7 @@ if {[info exists eco_clock_delay_cells]} {
       if {$new_setup >= $eco_setup_margin} break
     }
     if {$best eq ""} {
-      $clock_iterm disconnect
-      odb::dbInst_destroy $delay_cell
-      odb::dbNet_destroy $delay_net
-      $clock_iterm connect $leaf
+      remove_clock_delay $clock_iterm $delay
       utl::info FLW 528 [format "%s: %.3f ns, no clock delay within its launch and hold slack" $name $setup]
       continue
     }
