@@ -6,7 +6,7 @@ timing. They state the clock insertion that the chip top must balance, the
 timing that the block needs at its pins, and the ADC capture margins per lane.
 The function, ports and timing rules are those of the Uxbridge-COTDR
 specification and its interface specification. The figures are measured on the
-routed top and partition of run signoff-clean-9, in which both levels are
+routed top and partition of run signoff-clean-10, in which both levels are
 signed off, flat across the hierarchy.
 
 Pins
@@ -16,7 +16,7 @@ Every signal pin lies on the outline's edge: on Metal2 on the north and south
 edges, on Metal3 on the west edge, and ``core_clk`` on Metal4 at the south
 edge's east end. No pin lies on the east edge. The table gives each port or bus with its edge and the
 span of its pins along that edge, from the hand-off abstract of run
-signoff-clean-9. The LEF abstract in the hand-off is the reference for every
+signoff-clean-10. The LEF abstract in the hand-off is the reference for every
 pin's shape.
 
 .. include:: integration_pins.rst
@@ -53,33 +53,37 @@ across the hierarchy.
      - Fast
    * - insertion, block pin to slowest sink
      - 3.566
-     - 1.592
+     - 1.593
    * - insertion, block pin to each partition's slowest sink
-     - 3.364 to 3.381
-     - 1.517 to 1.536
+     - 3.365 to 3.382
+     - 1.518 to 1.536
    * - skew inside each partition, 3,509 sinks with 4 SRAMs
      - 0.511
      - 0.212
    * - skew over every sink of the block, 17,148 sinks
-     - 0.999
-     - 0.446
+     - 0.732
+     - 0.326
    * - mean arrival at the top's own registers
-     - 3.027
-     - 1.349
+     - 3.029
+     - 1.351
 
-The skew over the block misses the specification's limit of 0.8 ns at the slow
-corner. Its two ends are the second plan SRAM (``u_sweep_plan``) and a tag
-register of the drift tracker's first CORDIC stage, on one of the top's latest
-leaves. Seven registers of that stage have a delay cell of their own on their
-clock pin, which the routed repair put there for setup; each stays within the
-latest register clock that the top had before. The insertion is within the limit of 5.1 ns
-at both corners.
+The skew over the block is within the specification's limit of 0.8 ns at
+both corners. At the slow corner its two ends are a register of the trace
+readout and a tag register of the drift tracker's first CORDIC stage, on one
+of the top's latest leaves. The two plan SRAMs (``u_sweep_plan``), which the
+tree clocks 0.26 and 0.16 ns before any other sink, carry delay cells on
+their clock pins that the routed repair put there for the block's skew, and
+21 ``word_q`` registers of their read paths and two ``plan_freq`` registers
+carry delay cells of their own, for setup; so do seven registers of that
+CORDIC stage. Each later clock stays
+within the latest register clock that the top had before. The insertion is
+within the limit of 5.1 ns at both corners.
 
 ``adc_clk`` reaches the 24 capture flops through delay cells, one driver and
 three leaf buffers. Its insertion to the capture flops is 2.133 ns at the slow
 corner and 0.862 ns at the fast one, and the capture flops' clock arrivals lie
 within 0.024 ns and 0.009 ns of each other. The mean arrival at the top's own
-adc_clk registers is 1.683 ns (slow) and 0.732 ns (fast), and at the reg_clk
+adc_clk registers is 1.683 ns (slow) and 0.733 ns (fast), and at the reg_clk
 registers 1.581 ns and 0.715 ns.
 
 Pin timing
@@ -181,7 +185,7 @@ D pin minus the clock arrival at its clock pin, each the mean of its early and
 late arrival. Lane skew is the spread of the lane offsets over the 24 lanes at
 one corner.
 
-.. list-table:: ADC capture summary, run signoff-clean-9 (ns)
+.. list-table:: ADC capture summary, run signoff-clean-10 (ns)
    :header-rows: 1
 
    * - Figure
@@ -194,7 +198,7 @@ one corner.
      - 0.317
      - 0.716
    * - clock arrival at the capture flops
-     - 1.995 to 2.019
+     - 1.996 to 2.019
      - 0.806 to 0.814
    * - lane skew
      - 0.188
@@ -202,7 +206,7 @@ one corner.
 
 At its pins the block needs each ADC lane stable from 0.586 ns before to
 0.461 ns after each ``adc_clk`` rise at the ``adc_clk`` pin (run
-signoff-clean-9). Both figures are the largest over the 24 lanes and the slow
+signoff-clean-10). Both figures are the largest over the 24 lanes and the slow
 and fast corners, and they contain the clock uncertainty of the constraints.
 The block therefore accepts lane data that changes between 0.461 ns and
 9.414 ns after a rise, which contains the ADC's 1.0 to 5.0 ns with 0.539 ns to
@@ -238,7 +242,7 @@ synchronizer and pipeline, so that the tester holds the resets directly. Both
 are static in each mode. Chains 4t to 4t + 3 run through partition t (876 or
 877 flops each), chains 16 and 17 are the top's core_clk chains (1,556 and
 1,554 flops), chain 18 its adc_clk chain (728 flops) and chain 19 its reg_clk
-chain (266 flops), in run signoff-clean-9. In shift the tester drives the
+chain (266 flops), in run signoff-clean-10. In shift the tester drives the
 25 MHz test clock onto ``core_clk``, ``adc_clk`` and ``reg_clk``, and each
 chain shifts on the clock of its domain; the shift mode's constraints time
 every port against its domain's scan clock. scripts/scan_shift.py shifts a
@@ -331,19 +335,19 @@ the model asks less than flat timing, by at most the amounts below.
      - 0.123
    * - input hold
      - 0.269
-     - 0.176
+     - 0.177
      - 0.123
    * - latest output change
      - 0.319
      - 0.202
      - 0.138
    * - earliest output change
-     - 0.723
-     - 0.416
-     - 0.258
+     - 0.726
+     - 0.417
+     - 0.259
 
 The earliest output change is the figure that the model gives least well. The
-worst is ``reg_irq``, which flat timing changes 0.723 ns earlier than the
+worst is ``reg_irq``, which flat timing changes 0.726 ns earlier than the
 model at the slow corner. Both sides of the comparison read the hand-off
 constraints without port drivers, and flat timing carries the 5% derate that
 the model leaves out.
@@ -363,23 +367,23 @@ four instances the worst slack with the views is compared with the flat slack.
      - +0.048 to +0.549
      - -0.080 to +0.244
    * - hold
-     - -0.340 to +0.080
-     - -0.151 to +0.103
+     - -0.341 to +0.080
+     - -0.151 to +0.102
 
 The views are thus up to 0.55 ns optimistic for setup and up to 0.10 ns for
 hold on a boundary path. Views written from the partition's parasitics at
-sign-off's scale, 1.12 at the slow corner and 0.88 at the fast one (trial Z
-of run top-11, on signoff-clean-9's partition), gave the same largest setup
+sign-off's scale, 1.12 at the slow corner and 0.88 at the fast one (trial Z of
+run top-11, on signoff-clean-9's partition), gave the same largest setup
 optimism, 0.550 ns at ``u_tone1/drift_corr[22]``, so the scale is not its
 cause; they took the largest fast hold optimism from 0.103 to 0.041 ns. The
-flow still writes the views from the nominal parasitics. Flat timing checks every boundary path at each
-sign-off, and the boundary paths keep at least 0.427 ns of setup at the slow
-corner and 0.169 ns of hold at the fast corner there, so no boundary path is
-short. The setup optimism is larger than that smallest setup slack, so timing
-with the views alone, as sign-off times the top, would not show a short
-boundary path; flat timing is what covers it. These figures are from
-run signoff-clean-9 (``make handoff_compare``), which is made again after each
-run.
+flow still writes the views from the nominal parasitics. Flat timing checks
+every boundary path at each sign-off, and the boundary paths keep at least
+0.427 ns of setup at the slow corner and 0.169 ns of hold at the fast corner
+there, so no boundary path is short. The setup optimism is larger than that
+smallest setup slack, so timing with the views alone, as sign-off times the
+top, would not show a short boundary path; flat timing is what covers it.
+These figures are from run signoff-clean-10 (``make handoff_compare``), which
+is made again after each run.
 
 Source of the figures
 ---------------------
@@ -399,11 +403,11 @@ its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
      - Database
      - Parasitics
    * - partition
-     - signoff-clean-9
+     - signoff-clean-10
      - ``tone_channel`` at 7_final (``make tone_channel_final``)
      - extracted
    * - top
-     - signoff-clean-9
+     - signoff-clean-10
      - ``cotdr`` at 7_final (``make cotdr_final``)
      - extracted
 
@@ -425,9 +429,9 @@ crossings a net. A line pair at this pitch covers about 13% of TopMetal2, and
 the chip grid must be at least this dense. Each partition is fed where the
 top's TopMetal1 straps cross its Metal5 straps. The drop limits are 1.0% of
 1.2 V for the top and 2.0% for each partition (scripts/ir_drop.tcl). On the
-workload of sign-off the top's own drop is 0.162% on VDD and 0.136% on VSS at
-125.47 mW with its partitions, and a partition's 0.342% and 0.163% (run
-signoff-clean-9). At 1.2 V that workload draws about 105 mA on each rail for
+workload of sign-off the top's own drop is 0.178% on VDD and 0.136% on VSS at
+125.49 mW with its partitions, and a partition's 0.342% and 0.163% (run
+signoff-clean-10). At 1.2 V that workload draws about 105 mA on each rail for
 the whole block, of which about 23 mA is each partition's (27.22 mW).
 
 Estimates and models
@@ -451,10 +455,6 @@ layout's own timing:
 Still open
 ----------
 
-* The core_clk skew over every sink of the block is 0.999 ns at the slow
-  corner against the specification's 0.8 ns (section Clocks and insertion).
-  Inside each partition it is within its 0.6 ns, and every path across a
-  partition boundary passes flat timing.
 * The top testbench does not reach the FIR output clamp, which no ADC input
   within the programming rules can reach; the partition testbench reaches it.
 * Design review DR22 (a void at the cycle after a leak-through window's last

@@ -628,8 +628,12 @@ The block's skew counts every core_clk sink, the partitions' included. The
 partitions' views give the earliest and latest arrival at their sinks as well
 as the mean, and the tree stage reports them beside the top's own range. The
 top's gated trees are built apart from the rest of its tree, below their clock
-gates, so their sinks arrive late, and the skew over every sink misses the
-0.8 ns limit (signoff/pending).
+gates, so their sinks arrive late, and the tree clocks the top's plan SRAMs
+ahead of every other sink. The repair on the routed database gives each SRAM
+that arrives earlier than the latest sink less 0.74 ns delay cells on its clock
+pin, after its sizing and ahead of its later capture clocks, which then take
+the read paths that this shortens; the skew over every sink then stays within
+the 0.8 ns limit (runs/2026-12-28-top-11.rst).
 
 .. list-table:: Core clock insertion budget, slow corner
    :header-rows: 1

@@ -154,3 +154,87 @@ setup (``u_tone1/drift_corr[22]`` in both); it takes the fast hold optimism
 from 0.103 to 0.041 ns. The change is not in the flow: it changes the views
 that the top is built with, and so every stage of the top, which the clean
 run of this session could not also try.
+
+One procedure for the clock delay cells (1e1e941)
+-------------------------------------------------
+
+After d38e754 the early SRAM clocks and the later capture clocks share one
+procedure that puts a delay cell on a clock pin and one that takes it off.
+Run on trial Y's input again at 8 threads, the three repair rounds and the
+final stage wrote the same DEF and netlist, byte for byte, as d38e754 had.
+signoff-clean-10 ran at d38e754; its routed databases equal trial Y's input,
+so the same holds for its repair.
+
+signoff-clean-10
+----------------
+
+``make signoff THREADS=8`` in a clean clone at d38e754 with an empty build
+folder, 01:22:06 to 03:47:48 UTC on 2026-12-28 (2 h 26 min; trials and
+view comparisons ran beside it). It counted 11 of 11 steps passed:
+build_tone_channel (1,902 s), build_cotdr (4,558 s), signoff_tone_channel,
+four_state, scan_shift, scan_shift_faults, flat_timing, flat_timing_faults,
+signoff_cotdr, physical and physical_faults.
+
+Both levels' synthesized netlists, placements and routed databases equal
+signoff-clean-9's byte for byte, and the top's final DEF and netlist equal
+trial Y's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup WNS / TNS, slow (ns)
+     - Hold WNS / TNS, fast (ns)
+   * - tone_channel, func (sign-off)
+     - +0.084 / 0
+     - +0.016 / 0
+   * - tone_channel, shift (sign-off)
+     - +15.040 / 0
+     - +0.016 / 0
+   * - cotdr, func (sign-off)
+     - +0.031 / 0
+     - +0.034 / 0
+   * - cotdr, shift (sign-off)
+     - +0.176 / 0
+     - +0.034 / 0
+   * - flat, func (scripts/flat_timing.tcl)
+     - +0.031 / 0
+     - +0.016 / 0
+   * - flat, shift (scripts/flat_timing.tcl)
+     - +0.176 / 0
+     - +0.016 / 0
+
+Sign-off also read setup +2.750 ns (partition) and +2.440 ns (top) at the
+fast corner in func, and hold +0.156 ns and +0.180 ns at the slow one. Flat
+timing read func setup +2.437 ns at the fast corner and hold +0.156 ns at the
+slow one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock figure (scripts/clock_tree.tcl)
+     - Slow
+     - Fast
+     - Limit
+   * - core_clk insertion
+     - 3.566 ns
+     - 1.593 ns
+     - 5.1 ns
+   * - core_clk skew, every sink of the block
+     - 0.732 ns
+     - 0.326 ns
+     - 0.8 ns
+   * - core_clk skew inside each partition
+     - 0.511 ns
+     - 0.212 ns
+     - 0.6 ns
+   * - adc_clk insertion, capture flops
+     - 2.133 ns
+     - 0.862 ns
+     - 2.7 ns
+
+The skew's ends are ``u_trace_readout.return_data[6]`` and CORDIC stage 0's
+``in_tag[6]`` at the slow corner. Static IR drop: partition 0.342% (VDD) and
+0.163% (VSS), top 0.178% and 0.136%. Sign-off's power on the workload: 27.22
+mW for the partition, 125.49 mW for the top with its partitions; top cell
+area 636,746 um2 (636,473 on signoff-clean-9).

@@ -403,6 +403,36 @@ the placed standard-cell area.
      - 0
      - n/a
      - 636,473
+   * - top-11
+     - (trial)
+     - cotdr
+     - flat timing, clock tree script and sign-off's timing groups
+     - +0.031 / 0
+     - +0.034
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - signoff-clean-10
+     - d38e754
+     - tone_channel
+     - sign-off, SIGNOFF PASS
+     - +0.084 / 0
+     - +0.016
+     - 0
+     - 0
+     - n/a
+     - 520,268
+   * - signoff-clean-10
+     - d38e754
+     - cotdr
+     - sign-off, SIGNOFF PASS
+     - +0.031 / 0
+     - +0.034
+     - 0
+     - 0
+     - n/a
+     - 636,746
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -449,6 +479,13 @@ changed between them, at 8 threads in a trial build folder; signoff-clean-9
 is the ninth clean run, the first whose top is signed off: started at
 fbacd1c, its top built at 7297403 and signed off at f10e13a, which only
 takes the top's setup row off the pending list (2026-12-27-top-10.rst).
+top-11 is trial Y, which took signoff-clean-9's routed top and partition
+through the routed repair of d38e754, the final stage and the project's flat
+timing and clock tree scripts at 8 threads in a trial build folder;
+signoff-clean-10 is the tenth clean run, at d38e754, the first with all 11
+steps passed (2 h 26 min), whose synthesis and routed databases equal
+signoff-clean-9's byte for byte and whose repaired top equals top-11
+(2026-12-28-top-11.rst).
 
 Records
 -------
@@ -497,6 +534,12 @@ Records
   traced to nets without wires, later capture clocks, long single-load nets,
   far clock sinks and gates, and the first top sign-off (signoff-clean-9).
 * release-1.0.rst: release 1.0, its run (signoff-clean-9), the verdicts of
+  ``signoff run --release`` at both levels, the pin statement, the hand-off
+  manifest and the open rows.
+* 2026-12-28-top-11.rst: where the block's core_clk skew lay, the plan SRAMs
+  clocked into the skew window by the routed repair (trial Y), partition
+  views at sign-off's capacitance scale (trial Z), and signoff-clean-10.
+* release-1.1.rst: release 1.1, its run (signoff-clean-10), the verdicts of
   ``signoff run --release`` at both levels, the pin statement, the hand-off
   manifest and the open rows.
 

@@ -2,19 +2,19 @@ name,figure,value
 cotdr,bench_drift_loop_cycles,21
 cotdr,bench_pair_rate_msps,99.998
 cotdr,bench_pairs_lost,0
-cotdr,cell_area_um2,636473
+cotdr,cell_area_um2,636746
 cotdr,core_area_um2,7.52967e+06
 cotdr,die_area_um2,7.52967e+06
 cotdr,excepted_endpoints,2612
 cotdr,exceptions,35
-cotdr,hold_slack_ns,0.073143
+cotdr,hold_slack_ns,0.033905
 cotdr,max_delays_ns,37.352
 cotdr,period_ns,7.352
-cotdr,power_mw,125.47
-cotdr,setup_slack_ns,0.094852
+cotdr,power_mw,125.491
+cotdr,setup_slack_ns,0.03102
 cotdr,synth_cells,31100
 cotdr,timed_endpoints,19753
-cotdr,wire_length_um,2.67258e+06
+cotdr,wire_length_um,2.67291e+06
 tone_channel,cell_area_um2,520268
 tone_channel,core_area_um2,1.5075e+06
 tone_channel,die_area_um2,1.52867e+06
