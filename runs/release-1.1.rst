@@ -10,9 +10,12 @@ the same thread count the repair then wrote the same DEF and netlist, byte
 for byte (runs/2026-12-28-top-11.rst). A build folder restored at the tag
 reruns both levels' routed repair for that change of content, and, by that
 comparison, makes the same layout. The other commits after d38e754 change
-the pending list (the flat_timing row taken off), the records, the README,
-the integration notes and their generated tables, the run table, the picture
-and runs/signoff.csv, none of which a stage of ``make signoff`` builds from.
+the pending list (the flat_timing row taken off), the records, the table of
+size by unit (``make size`` on signoff-clean-10), the README, the plan, the
+integration notes and their generated tables, the run table, the picture and
+runs/signoff.csv, none of which a stage of ``make signoff`` builds from.
+``make ci`` through .ci/run in a fresh clone with an empty environment passed
+15 of 15 steps at 0b01583.
 
 The run
 -------
