@@ -53,7 +53,7 @@
     "seconds": 12,
     "plusargs": ["+test=workload", "+test=consistency", "+test=drift", "+test=reset_core", "+test=reset_adc",
                  "+test=reset_reg", "+test=reset_sweep", "+test=settings", "+test=collisions", "+test=stall",
-                 "+test=drift_void"]
+                 "+test=drift_void", "+test=plan_prep"]
   },
   "spec": "doc/plan.rst",
   "model": "model/top.py",

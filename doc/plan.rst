@@ -734,7 +734,8 @@ Mutants that no run at the ports can see
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off draws mutants of the RTL and runs the testbenches on each. The ones
-below survive, and each is invisible at the ports for the reason given.
+below survived, and each is invisible at the ports for the reason given,
+except the last, which a run added for it now sees.
 
 .. list-table::
    :header-rows: 1
@@ -766,7 +767,12 @@ below survive, and each is invisible at the ports for the reason given.
        rises.
    * - ``shot_sequencer``: ``prep_count == 0`` stuck at 1 in ``prep_fetch``
      - The plan is read three times in the preparation instead of once, always
-       at the same step, so the words and the step are the same. A register
-       access to the plan issued then waits up to two more core cycles. Whether
-       that can take an acknowledge past the bound of the interface
-       specification has not been checked.
+       at the same step, so the words and the step are the same. A plan access
+       whose first try meets the first of these reads, with the first pair
+       right after them, waits for four reads and is performed at C + 6 instead of C + 3
+       (interface specification, Register port). Its
+       ``reg_ack`` comes at most 160.000 ns (8 reg_clk cycles) after the port
+       takes the request, inside the bound of 164.112 ns, and the design's own
+       worst is 120.000 ns. ``plan_prep/prep_sweep`` sees the mutant by the
+       crossing timing instead, with 36 of its 144 accesses performed after
+       C + 3 (run record Plan accesses against the sequencer's preparation).

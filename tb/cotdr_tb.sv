@@ -302,6 +302,7 @@ module cotdr_tb;
   int port_requests = 0;
   int port_served = 0;
   realtime port_started;
+  realtime port_taken = 0;
   realtime port_limit;
 
   // a reg reset cuts the access, and the cpu side then drops its request
@@ -330,9 +331,9 @@ module cotdr_tb;
       join_any
       disable fork;
       if (reg_ack === 1'b1) begin
-        if (!core_reset_seen && !reg_reset_seen && $realtime - port_started > port_limit) begin
-          fail($sformatf("ack of 0x%04h after %0.1f ns, limit %0.1f ns", port_address, $realtime - port_started,
-                         port_limit));
+        if (!core_reset_seen && !reg_reset_seen && $realtime - port_taken > port_limit) begin
+          fail($sformatf("ack of 0x%04h %0.1f ns after the port took it, limit %0.1f ns", port_address,
+                         $realtime - port_taken, port_limit));
         end
         #0.5;
         port_value = reg_rdata;
@@ -423,9 +424,12 @@ module cotdr_tb;
   realtime reg_rise_time = 0;
   int irq_rises = 0;
 
+  // The acknowledge limits count from the rise at which the port takes the request, the first one after
+  // reg_req rises, and not from the raise itself, which comes 19 ns earlier.
   always @(posedge reg_clk) begin
     reg_edges = reg_rst_n === 1'b1 ? reg_edges + 1 : 0;
     reg_rise_time = $realtime;
+    if (reg_req === 1'b1 && port_taken < port_started) port_taken = $realtime;
   end
 
   always @(posedge reg_irq) irq_rises++;
@@ -2381,6 +2385,301 @@ module cotdr_tb;
     end
   endtask
 
+  // Plan accesses against the sequencer's preparation of a trace. A held final word is released at a chosen
+  // core_clk rise, so the sequencer is idle from the next rise (idle below), reads the plan for the first step
+  // and reads it again with the first pair, where probe_trigger rises. Each access is aimed so that its first
+  // try at the SRAM (C + 2) falls 1 to 9 rises after idle, with the first pair as early as it can come or one
+  // cycle later, a read and a write at each point. Its reg_ack is held to the bound and to the crossing
+  // timing of the Register port section, which puts the SRAM access at C + 2 or C + 3.
+  localparam int PREP_OFFSETS = 9;
+  localparam int PREP_PHASES = 4;
+  localparam int PREP_CALIBRATION = 10;
+
+  // delay from P to the next core_clk rise; at 7.1 ns a core_clk rise lies just before P, so C comes latest
+  real prep_phases [PREP_PHASES] = '{0.6, 2.7, 4.8, 7.1};
+  real prep_bound;
+  real prep_early_phase;
+  real prep_late_phase;
+  int prep_shot_first = 0;
+  int prep_trials = 0;
+  int prep_over = 0;
+  int prep_late = 0;
+  int prep_unjudged = 0;
+  real prep_worst = 0.0;
+  string prep_worst_at = "none";
+
+  realtime adc_rise_time = 0;
+
+  always @(posedge adc_clk) adc_rise_time = $realtime;
+
+  function automatic real modulo(real value, real period);
+    return value - period * $floor(value / period);
+  endfunction
+
+  // centre of the longest circular run of one outcome over the calibration phases
+  function automatic real run_centre(bit late [PREP_CALIBRATION], bit value);
+    int best_start;
+    int best_length;
+    int length;
+    best_start = 0;
+    best_length = 0;
+    for (int start = 0; start < PREP_CALIBRATION; start++) begin
+      length = 0;
+      while (length < PREP_CALIBRATION && late[(start + length) % PREP_CALIBRATION] == value) length++;
+      if (length > best_length) begin
+        best_length = length;
+        best_start = start;
+      end
+    end
+    if (best_length == 0) return -1.0;
+    return modulo((best_start + (best_length - 1) / 2.0 + 0.5) * ADC_PERIOD / PREP_CALIBRATION, ADC_PERIOD);
+  endfunction
+
+  task automatic wait_final_word(output bit offered);
+    fork
+      wait (trace_valid === 1'b1 && words_in_trace == expect_words - 1);
+      #(50_000.0);
+    join_any
+    disable fork;
+    offered = trace_valid === 1'b1 && words_in_trace == expect_words - 1;
+    if (!offered) fail("no final word offered");
+  endtask
+
+  // trace_ready is set half a nanosecond after each rise, so the word moves at rise moved
+  task automatic release_final_word(realtime moved);
+    #(moved - core_period + 0.25 - $realtime);
+    hold_final = 1'b0;
+    #(core_period);
+    hold_final = 1'b1;
+  endtask
+
+  // rises from idle to the first shot's plan read
+  task automatic first_shot_read(realtime moved, int rises, output int shot_read);
+    realtime idle;
+    shot_read = -1;
+    wait_rises(rises + 1, 20_000.0);
+    if (probe_rises == rises) begin
+      fail("no probe_trigger after the release");
+      return;
+    end
+    if (last_word_time - moved > 0.001 || moved - last_word_time > 0.001) begin
+      fail($sformatf("final word moved at %0.3f ns, aimed at %0.3f ns", last_word_time, moved));
+    end
+    if (rise_index[rises % 1024] != step_of(2, 0)) fail($sformatf("probe_tone_index %0d", rise_index[rises % 1024]));
+    idle = moved + core_period;
+    shot_read = int'((probe_rise_at - idle) / core_period);
+  endtask
+
+  // a trace without an access, released at a chosen adc_clk phase
+  task automatic prep_calibrate(real adc_phase, output int shot_read);
+    realtime core_ref;
+    realtime moved;
+    realtime candidate;
+    real error;
+    real best_error;
+    int rises;
+    bit offered;
+    shot_read = -1;
+    wait_final_word(offered);
+    if (!offered) return;
+    #1.0;
+    core_ref = core_edges[(core_edge_count - 1) % EDGES];
+    best_error = ADC_PERIOD;
+    for (int k = 3; k < 40; k++) begin
+      candidate = core_ref + k * core_period;
+      error = modulo(candidate - adc_rise_time - adc_phase + ADC_PERIOD / 2.0, ADC_PERIOD) - ADC_PERIOD / 2.0;
+      if (error < 0.0) error = -error;
+      if (error < best_error) begin
+        best_error = error;
+        moved = candidate;
+      end
+    end
+    rises = probe_rises;
+    release_final_word(moved);
+    first_shot_read(moved, rises, shot_read);
+  endtask
+
+  task automatic prep_trial(int offset, int phase_index, bit late_pair, bit write);
+    realtime core_ref;
+    realtime first_rise;
+    realtime launch;
+    realtime passed;
+    realtime next_core;
+    realtime moved;
+    realtime raised;
+    realtime taken;
+    realtime acked;
+    realtime first_try;
+    realtime performed;
+    realtime expected;
+    real phase;
+    real stretch;
+    real error;
+    real best_error;
+    real latency;
+    logic [15:0] address;
+    logic [31:0] word;
+    logic [31:0] value;
+    int tone;
+    int rises;
+    int shot_read;
+    int first_offset;
+    int wait_low;
+    int wait_high;
+    bit offered;
+    string kind;
+    string at;
+    wait_final_word(offered);
+    if (!offered) return;
+    #1.0;
+    phase = prep_phases[phase_index];
+
+    // The first pair's cycle follows from the adc_clk phase at the release. That phase is fixed by the reg_clk
+    // rise and the chosen delay, because a reg_clk period is two adc_clk periods, so reg_clk is stretched once
+    // to move it.
+    stretch = modulo((late_pair ? prep_late_phase : prep_early_phase) - (reg_rise_time + phase +
+                     (2 - offset) * core_period - adc_rise_time), ADC_PERIOD);
+    stretch_reg_clock(stretch);
+    first_rise = $realtime + REG_PERIOD / 2.0 + stretch;
+
+    // launch rise whose delay from P comes nearest the chosen one
+    core_ref = core_edges[(core_edge_count - 1) % EDGES];
+    best_error = core_period;
+    for (int j = 1; j < 80; j++) begin
+      passed = first_rise + (j + 2) * REG_PERIOD;
+      next_core = core_ref + core_period * $ceil((passed - core_ref) / core_period);
+      error = next_core - passed - phase;
+      if (error < 0.0) error = -error;
+      if (error < best_error) begin
+        best_error = error;
+        launch = first_rise + j * REG_PERIOD;
+        moved = next_core + (2 - offset) * core_period;
+      end
+    end
+
+    tone = (offset + phase_index) % 4;
+    if (write) begin
+      address = PLAN + 16'(4 * 200 + tone);
+      word = $urandom;
+    end else begin
+      address = PLAN + 16'(4 * step_of(2, 0) + tone);
+      word = program_value(trace_field(2, 11), address);
+    end
+    rises = probe_rises;
+    fork
+      begin
+        #(launch - 2.0 - $realtime);
+        if (write) write_reg(address, word);
+        else read_reg(address, value);
+      end
+      release_final_word(moved);
+    join
+    raised = port_started;
+    taken = port_taken;
+    acked = ack_rise_time;
+    if (raised - launch > 1.001 || raised - launch < 0.999) fail($sformatf("access raised at %0.3f ns", raised));
+    if (!write && value !== word) fail($sformatf("plan read of 0x%04h gave 0x%08h, expected 0x%08h", address, value, word));
+    first_shot_read(moved, rises, shot_read);
+    if (write) expect_reg(address, word);
+    #(200.0);
+
+    // the SRAM access that the acknowledge implies under the crossing timing
+    edge_near = 1'b0;
+    first_try = rise_after(1'b1, core_performs(raised), 1);
+    first_offset = int'((first_try - moved) / core_period) - 1;
+    wait_low = -1;
+    wait_high = -1;
+    for (int w = 0; w <= 8; w++) begin
+      performed = rise_after(1'b1, first_try, w);
+      expected = ack_at(rise_after(1'b1, performed, 3));
+      if (performed > 0.0 && expected > 0.0 && expected - acked < 0.001 && acked - expected < 0.001) begin
+        if (wait_low < 0) wait_low = w;
+        wait_high = w;
+      end
+    end
+    latency = acked - taken;
+    kind = write ? "write" : "read";
+    passed = rise_after(1'b0, raised, 2);
+    at = $sformatf("%s of 0x%04h, core_clk at P + %0.2f ns, first try idle + %0d, first shot read idle + %0d", kind,
+                   address, rise_after(1'b1, passed, 1) - passed, first_offset, shot_read);
+    $display("prep_sweep: %s: ack %0.3f ns (%0.2f reg_clk, %0.2f core_clk), SRAM access C + %0d to C + %0d%s", at,
+             latency, latency / REG_PERIOD, latency / core_period, wait_low + 2, wait_high + 2,
+             latency > prep_bound + 0.001 ? ", past the bound" : "");
+    prep_trials++;
+
+    if (first_offset != offset) fail($sformatf("first try at idle + %0d, aimed at idle + %0d", first_offset, offset));
+    if (shot_read != prep_shot_first + int'(late_pair)) begin
+      fail($sformatf("first shot read at idle + %0d, aimed at idle + %0d", shot_read, prep_shot_first + int'(late_pair)));
+    end
+    if (latency > prep_worst) begin
+      prep_worst = latency;
+      prep_worst_at = at;
+    end
+    if (latency > prep_bound + 0.001) prep_over++;
+    if (edge_near) prep_unjudged++;
+    else if (wait_low < 0) fail($sformatf("%s: ack at %0.3f ns fits no SRAM access from C + 2 to C + 10", at, acked));
+    else if (wait_low > 1) prep_late++;
+  endtask
+
+  task automatic test_plan_prep();
+    bit late [PREP_CALIBRATION];
+    int shot_read [PREP_CALIBRATION];
+    setup_case("collisions");
+    begin_step("prep_sweep");
+    run_segment(trace_field(2, 11));
+    write_reg(SHOTS, 32'd1);
+    expect_words = 6 * bins_of(2);
+    ready_mode = 3;
+    hold_final = 1'b1;
+    write_reg(CTRL, 32'h1);
+    release_adc_reset();
+    prep_bound = 6 * REG_PERIOD + 6 * core_period;
+
+    // adc_clk phases at the release that give each case of the first pair, from traces without an access
+    prep_shot_first = 1000;
+    for (int i = 0; i < PREP_CALIBRATION; i++) begin
+      prep_calibrate((i + 0.5) * ADC_PERIOD / PREP_CALIBRATION, shot_read[i]);
+      if (shot_read[i] >= 0 && shot_read[i] < prep_shot_first) prep_shot_first = shot_read[i];
+    end
+    for (int i = 0; i < PREP_CALIBRATION; i++) begin
+      $display("prep_sweep: release at adc_clk phase %0.2f ns, first shot read idle + %0d",
+               (i + 0.5) * ADC_PERIOD / PREP_CALIBRATION, shot_read[i]);
+      late[i] = shot_read[i] != prep_shot_first;
+      if (shot_read[i] != prep_shot_first && shot_read[i] != prep_shot_first + 1) begin
+        fail($sformatf("first shot read at idle + %0d", shot_read[i]));
+      end
+    end
+    prep_early_phase = run_centre(late, 1'b0);
+    prep_late_phase = run_centre(late, 1'b1);
+    $display("prep_sweep: first shot read at idle + %0d from adc_clk phase %0.2f ns, at idle + %0d from %0.2f ns",
+             prep_shot_first, prep_early_phase, prep_shot_first + 1, prep_late_phase);
+    if (prep_early_phase < 0.0 || prep_late_phase < 0.0) begin
+      fail("the release phases did not give both cases of the first pair");
+      return;
+    end
+
+    for (int p = 0; p < PREP_PHASES; p++) begin
+      for (int offset = 1; offset <= PREP_OFFSETS; offset++) begin
+        for (int late_pair = 0; late_pair < 2; late_pair++) begin
+          prep_trial(offset, p, late_pair[0], 1'b0);
+          prep_trial(offset, p, late_pair[0], 1'b1);
+        end
+      end
+    end
+
+    $display("prep_sweep: %0d accesses, worst ack %0.3f ns after the port took the request (%0.2f reg_clk, %0.2f core_clk), bound %0.3f ns",
+             prep_trials, prep_worst, prep_worst / REG_PERIOD, prep_worst / core_period, prep_bound);
+    $display("prep_sweep: worst at the %s", prep_worst_at);
+    $display("FIGURE plan_prep_ack_ns %0.3f", prep_worst);
+    if (prep_trials != 4 * PREP_PHASES * PREP_OFFSETS) fail($sformatf("%0d of %0d accesses made", prep_trials,
+                                                                      4 * PREP_PHASES * PREP_OFFSETS));
+    if (prep_over > 0) fail($sformatf("%0d plan accesses acknowledged past the bound of %0.3f ns", prep_over, prep_bound));
+    if (prep_late > 0) fail($sformatf("%0d plan accesses performed after C + 3", prep_late));
+    if (prep_unjudged > 0) fail($sformatf("%0d crossings not judged, clock edges within 2 ps", prep_unjudged));
+    ready_mode = 0;
+    write_reg(CTRL, 32'h0);
+  endtask
+
   // watchdog
   initial begin
     #(4_000_000.0);
@@ -2406,6 +2705,7 @@ module cotdr_tb;
       "settings": test_settings();
       "collisions": test_collisions();
       "stall": test_stall();
+      "plan_prep": test_plan_prep();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge reg_clk);
