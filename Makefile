@@ -86,11 +86,12 @@ run_stage = $(2) LEVEL=$(1) $(OPENROAD) $(3) > build/$(1)/logs/$(4).log 2>&1 || 
 
 # Rounds of timing repair on the routed database, each on parasitics extracted from
 # the round before: the databases of the rounds before the last, which writes
-# 6_3_eco. At the top the first round's reroute detoured nets around the band's
-# crowded corners (run top-3), which a second round sees and mends, and on the trial
-# of run top-10 the second round's reroute left a read path 0.19 ns short, for a third.
+# 6_3_eco. The top repairs in one round. Its second and third rounds (for detours
+# after the first round's reroute on run top-3, and a read path left 0.19 ns short on
+# the trial of run top-10) ended below their start and were thrown away on
+# signoff-clean-9, trial Y and signoff-clean-10 (runs/2026-12-28-views.rst).
 eco_rounds_tone_channel :=
-eco_rounds_cotdr := 6_3_eco_1 6_3_eco_2
+eco_rounds_cotdr :=
 
 # Sessions of the global-route stage. A level that repairs there (grt_repair in its
 # backend settings) takes two, the first with buffering.
@@ -145,15 +146,47 @@ $(foreach level,$(LEVELS),$(eval $(call backend,$(level))))
 # views of the partition for the top
 # The top is built against views of the final partition and its extracted parasitics.
 # TONE_VIEWS_FROM=build/tone_channel/4_place.odb gives early views of the placed one.
+# The top's build reads views as OpenSTA writes them, and its sign-off and the
+# hand-off read views bounded against flat timing. The top built on the bounded views
+# of the trial of run top-12 ended at -1.839 ns of setup (runs/2026-12-28-views.rst).
 TONE_VIEWS_FROM ?= build/tone_channel/7_final.odb
-tone_channel_views := build/tone_channel/tone_channel.lef $(foreach corner,slow typ fast,build/tone_channel/tone_channel_$(corner).lib build/tone_channel/tone_channel_latency_$(corner).txt)
-$(tone_channel_views) &: $(TONE_VIEWS_FROM) $(if $(filter build/tone_channel/7_final.odb,$(TONE_VIEWS_FROM)),build/tone_channel/7_final.gds) $(if $(filter build/tone_channel/4_place.odb,$(TONE_VIEWS_FROM)),build/tone_channel/4_place.checked) \
-  $(call stamp,tone_channel/views,flow/views.tcl constraints/tone_channel_func.sdc)
+tone_channel_build_views := build/tone_channel/tone_channel.lef \
+  $(foreach corner,slow typ fast,build/tone_channel/tone_channel_$(corner)_build.lib build/tone_channel/tone_channel_latency_$(corner).txt)
+$(tone_channel_build_views) &: $(TONE_VIEWS_FROM) $(if $(filter build/tone_channel/7_final.odb,$(TONE_VIEWS_FROM)),build/tone_channel/7_final.gds) $(if $(filter build/tone_channel/4_place.odb,$(TONE_VIEWS_FROM)),build/tone_channel/4_place.checked) \
+  $(call stamp,tone_channel/build_views,flow/views_build.tcl constraints/tone_channel_func.sdc)
 	for corner in slow typ fast; do \
-	  LEVEL=tone_channel CORNER=$$corner CHECKPOINT=$(TONE_VIEWS_FROM) $(OPENROAD) flow/views.tcl \
+	  LEVEL=tone_channel CORNER=$$corner CHECKPOINT=$(TONE_VIEWS_FROM) $(OPENROAD) flow/views_build.tcl \
 	    > build/tone_channel/logs/views_$$corner.log 2>&1 || { tail -n 20 build/tone_channel/logs/views_$$corner.log; exit 1; }; \
 	done
-build/cotdr/2_floorplan.odb: $(tone_channel_views)
+build/cotdr/2_floorplan.odb: $(tone_channel_build_views)
+
+# The bounded views, one session a corner and mode, all side by side, then the
+# figures of each corner's model, the functional mode's first and the shift mode's for
+# the checks and delays that it alone has. The top reads a pin's load as lumped, so
+# its driver of a data input is later than on the pin's wire, and its clock at the pin
+# has a larger transition than the views' figures were measured at. The views for
+# setup, at the slow and typical corners, give late output changes, the inputs' whole
+# load and setup checks that no larger clock transition lowers. The fast view, for
+# hold, gives early output changes that no larger clock transition raises, and the
+# inputs' pins alone.
+VIEWS_OPENROAD ?= openroad -no_init -no_splash -exit
+views_model_slow := --delays late --envelope setup
+views_model_typ := --delays late --envelope setup
+views_model_fast := --delays early --envelope delays --input-pin-load
+tone_channel_signoff_views := $(foreach corner,slow typ fast,build/tone_channel/tone_channel_$(corner).lib)
+$(tone_channel_signoff_views) &: $(TONE_VIEWS_FROM) $(if $(filter build/tone_channel/7_final.odb,$(TONE_VIEWS_FROM)),build/tone_channel/7_final.gds) \
+  $(call stamp,tone_channel/views,flow/views.tcl flow/timing.tcl scripts/port_figures.tcl scripts/model_values.py \
+    constraints/tone_channel_func.sdc constraints/tone_channel_shift.sdc)
+	sessions=; for corner in slow typ fast; do for mode in func shift; do \
+	  THREADS=2 LEVEL=tone_channel CORNER=$$corner MODE=$$mode CHECKPOINT=$(TONE_VIEWS_FROM) $(VIEWS_OPENROAD) flow/views.tcl \
+	    > build/tone_channel/logs/views_$${corner}_$$mode.log 2>&1 || { tail -n 20 build/tone_channel/logs/views_$${corner}_$$mode.log; exit 1; } & \
+	  sessions="$$sessions $$!"; \
+	done; done; \
+	for session in $$sessions; do wait $$session || exit 1; done
+	$(foreach corner,slow typ fast,python3 scripts/model_values.py build/tone_channel/views_$(corner)_model.lib \
+	  build/tone_channel/views_$(corner)_func.tsv build/tone_channel/views_$(corner)_shift.tsv \
+	  $(views_model_$(corner)) --out build/tone_channel/tone_channel_$(corner).lib &&) true
+tone_channel_views := $(tone_channel_build_views) $(tone_channel_signoff_views)
 
 .PHONY: tone_channel_views
 tone_channel_views: $(tone_channel_views)

@@ -22,7 +22,7 @@ foreach size $sram_sizes {
 }
 foreach block $hard_blocks {
   lappend macro_lefs build/$block/$block.lef
-  foreach corner {slow typ fast} { lappend corner_libs($corner) build/$block/${block}_$corner.lib }
+  foreach corner {slow typ fast} { lappend corner_libs($corner) build/$block/${block}_${corner}_build.lib }
 }
 
 proc read_views {} {

@@ -86,14 +86,29 @@ $(HANDOFF)/cotdr/cotdr.lef: $(HANDOFF)/work/cotdr/cotdr_abstract.lef $(HANDOFF)/
 	  scripts/handoff_views.tcl $(call handoff_log,$(HANDOFF)/work/cotdr/readback.log)
 	! grep -E "\[(WARNING|ERROR) " $(HANDOFF)/work/cotdr/readback.log
 
-# the top's timing models, from the flat design at each corner
-$(foreach corner,$(handoff_corners),$(HANDOFF)/cotdr/cotdr_$(corner).lib) &: \
+# The top's timing models, from the flat design at each corner, a late one for the
+# latest changes and setup and an early one for the earliest and hold. A timer reads a
+# pin's load as lumped, so that a driver at the chip top is later on it than on the
+# pin's wire and gives it a larger transition. The late model gives the clock pins
+# their loads' pins alone, so that a clock reaches them early and sharp, and the early
+# model does so for the data pins.
+$(foreach corner,$(handoff_corners),$(HANDOFF)/cotdr/cotdr_$(corner)_late.lib $(HANDOFF)/cotdr/cotdr_$(corner)_early.lib) &: \
   $(foreach level,tone_channel cotdr,$(HANDOFF)/$(level)/$(level).v $(foreach corner,$(handoff_corners),$(HANDOFF)/$(level)/$(level)_$(corner).spef)) \
-  $(HANDOFF)/cotdr/cotdr_func.sdc scripts/handoff_flat.tcl scripts/handoff_liberty.tcl
+  $(HANDOFF)/cotdr/cotdr_func.sdc scripts/handoff_flat.tcl scripts/handoff_liberty.tcl scripts/port_figures.tcl scripts/model_values.py
 	mkdir -p $(HANDOFF)/work/cotdr
-	for corner in $(handoff_corners); do \
+	sessions=; for corner in $(handoff_corners); do \
 	  CORNER=$$corner HANDOFF=$(HANDOFF) $(HANDOFF_STA) scripts/handoff_liberty.tcl \
-	    $(call handoff_log,$(HANDOFF)/work/cotdr/liberty_$$corner.log); \
+	    $(call handoff_log,$(HANDOFF)/work/cotdr/liberty_$$corner.log) & \
+	  sessions="$$sessions $$!"; \
+	done; \
+	for session in $$sessions; do wait $$session || exit 1; done
+	for corner in $(handoff_corners); do \
+	  for change in late early; do \
+	    case $$change in late) options="--load-scale 1.05 --clock-pin-load";; early) options="--load-scale 0.95 --input-pin-load";; esac; \
+	    $(HANDOFF_PYTHON) scripts/model_values.py $(HANDOFF)/work/cotdr/cotdr_$${corner}_model.lib \
+	      $(HANDOFF)/work/cotdr/cotdr_$$corner.tsv --delays $$change $$options \
+	      --library cotdr_$${corner}_$$change --out $(HANDOFF)/cotdr/cotdr_$${corner}_$$change.lib || exit 1; \
+	  done; \
 	done
 
 # the top's GDS with the partition's layout as its own GDS holds it, and the SRAMs
@@ -106,10 +121,12 @@ $(HANDOFF)/cotdr/cotdr.gds: $(call built,cotdr,7_final.gds) $(call built,tone_ch
 	cat $(HANDOFF)/work/cotdr/gds.log
 
 handoff_files := $(foreach level,tone_channel cotdr,$(foreach suffix,.gds .lef .v .pg.v _func.sdc _shift.sdc \
-  $(foreach corner,$(handoff_corners),_$(corner).lib _$(corner).spef),$(HANDOFF)/$(level)/$(level)$(suffix)))
+  $(foreach corner,$(handoff_corners),_$(corner).spef),$(HANDOFF)/$(level)/$(level)$(suffix))) \
+  $(foreach corner,$(handoff_corners),$(HANDOFF)/tone_channel/tone_channel_$(corner).lib \
+    $(HANDOFF)/cotdr/cotdr_$(corner)_late.lib $(HANDOFF)/cotdr/cotdr_$(corner)_early.lib)
 
 # manifest of every file with its checksum, the commit and the databases it came from
-$(HANDOFF)/MANIFEST.txt: $(handoff_files) scripts/handoff_manifest.py
+$(HANDOFF)/MANIFEST.txt: $(handoff_files) $(HANDOFF)/compare/passed scripts/handoff_manifest.py
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --run "$(HANDOFF_RUN)" \
 	  --source $(call built,tone_channel,7_final.odb) --source $(call built,tone_channel,7_final.gds) \
 	  --source $(call built,cotdr,7_final.odb) --source $(call built,cotdr,7_final.gds) \
@@ -121,22 +138,32 @@ $(HANDOFF)/MANIFEST.txt: $(handoff_files) scripts/handoff_manifest.py
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST.txt
 
-# the top's model and the partition's views against flat timing
-$(HANDOFF)/compare/passed: $(handoff_files) scripts/handoff_flat.tcl scripts/view_compare.tcl
+# The top's models and the partition's views against flat timing, and the models' ADC
+# lanes against the pin statement. No manifest is written for a hand-off whose models
+# break their bounds.
+$(HANDOFF)/compare/passed: $(handoff_files) $(HANDOFF)/tables/passed scripts/handoff_flat.tcl scripts/port_figures.tcl \
+  scripts/view_compare.tcl
 	mkdir -p $(HANDOFF)/compare
-	HANDOFF=$(HANDOFF) OUT=$(HANDOFF)/compare $(HANDOFF_STA) scripts/view_compare.tcl \
+	HANDOFF=$(HANDOFF) OUT=$(HANDOFF)/compare RUN="$(HANDOFF_RUN)" $(HANDOFF_STA) scripts/view_compare.tcl \
 	  $(call handoff_log,$(HANDOFF)/compare/view_compare.log)
 	sed -n '/^summary/,$$p' $(HANDOFF)/compare/view_compare.rpt
 	touch $@
 
-# ADC capture table and pin timing, for the integration notes
-doc/integration_tables.rst: $(foreach level,tone_channel cotdr,$(call built,$(level),7_final.v) $(call built,$(level),7_final.spef)) \
+# ADC capture table and pin timing, for the integration notes and the comparison
+$(HANDOFF)/tables/passed: $(foreach level,tone_channel cotdr,$(call built,$(level),7_final.v) $(call built,$(level),7_final.spef)) \
   constraints/cotdr_func.sdc constraints/cotdr_shift.sdc scripts/flat_timing.tcl scripts/adc_capture.tcl
 	mkdir -p $(HANDOFF)/tables
 	RUN="$(HANDOFF_RUN)" OUT=$(HANDOFF)/tables $(HANDOFF_STA) scripts/adc_capture.tcl \
 	  $(call handoff_log,$(HANDOFF)/tables/adc_capture.log)
 	grep -E "^(pin statement|lane skew|adc_clk insertion|adc capture|ADC CAPTURE)" $(HANDOFF)/tables/adc_capture.log
+	touch $@
+
+doc/integration_tables.rst: $(HANDOFF)/tables/passed
 	cp $(HANDOFF)/tables/integration_tables.rst $@
+
+# comparison tables, for the integration notes
+doc/integration_compare.rst: $(HANDOFF)/compare/passed
+	cp $(HANDOFF)/compare/view_compare.rst $@
 
 # pin table of the top, for the integration notes
 doc/integration_pins.rst: $(HANDOFF)/cotdr/cotdr.lef scripts/pin_table.py
@@ -144,8 +171,8 @@ doc/integration_pins.rst: $(HANDOFF)/cotdr/cotdr.lef scripts/pin_table.py
 	mv $@.part $@
 
 # each check of the hand-off must refuse its deliberate fault
-handoff_fault_tests := adc_capture_late_leaf handoff_moved_pin view_compare_missing_arc
-$(HANDOFF)/faults/passed: $(handoff_files) $(foreach test,$(handoff_fault_tests),tests/faults/$(test).sh) \
+handoff_fault_tests := adc_capture_late_leaf handoff_moved_pin view_compare_missing_arc view_compare_optimistic_model
+$(HANDOFF)/faults/passed: $(handoff_files) $(HANDOFF)/tables/passed $(foreach test,$(handoff_fault_tests),tests/faults/$(test).sh) \
   scripts/adc_capture.tcl scripts/view_compare.tcl scripts/block_pins.py
 	mkdir -p $(HANDOFF)/faults
 	for test in $(handoff_fault_tests); do \
@@ -153,8 +180,9 @@ $(HANDOFF)/faults/passed: $(handoff_files) $(foreach test,$(handoff_fault_tests)
 	done
 	touch $@
 
-.PHONY: handoff_compare integration_tables integration_pins handoff_faults
+.PHONY: handoff_compare integration_tables integration_compare integration_pins handoff_faults
 handoff_compare: $(HANDOFF)/compare/passed
+integration_compare: doc/integration_compare.rst
 integration_tables: doc/integration_tables.rst
 integration_pins: doc/integration_pins.rst
 handoff_faults: $(HANDOFF)/faults/passed

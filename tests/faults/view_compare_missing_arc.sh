@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# deliberate test fault: the hold arc of adc_x[0] taken out of the top's slow model, for
+# deliberate test fault: the hold arc of adc_x[0] taken out of the top's slow models, for
 # the comparison with flat timing to refuse
 set -u
 handoff=${HANDOFF:-build/handoff}
@@ -9,9 +9,9 @@ mkdir -p "$out/cotdr" "$out/tone_channel"
 for file in "$handoff"/cotdr/* "$handoff"/tone_channel/*; do
   ln -s "$(realpath "$file")" "$out/${file#"$handoff"/}"
 done
-rm "$out/cotdr/cotdr_slow.lib"
-
-python3 - "$handoff/cotdr/cotdr_slow.lib" "$out/cotdr/cotdr_slow.lib" <<'PY' || exit 1
+for change in late early; do
+  rm "$out/cotdr/cotdr_slow_$change.lib"
+  python3 - "$handoff/cotdr/cotdr_slow_$change.lib" "$out/cotdr/cotdr_slow_$change.lib" <<'PY' || exit 1
 import sys
 
 source, target = sys.argv[1:]
@@ -28,8 +28,9 @@ for end in range(start, len(text)):
         break
 open(target, "w").write(text[:start] + text[end + 1:])
 PY
+done
 
-HANDOFF="$out" OUT="$out/compare" VIEW_CORNERS=slow PARTITION_CORNERS=none \
+HANDOFF="$out" OUT="$out/compare" TABLES="$handoff/tables" VIEW_CORNERS=slow PARTITION_CORNERS=none STATEMENT_CORNERS=slow \
   sta -no_init -no_splash -threads 2 -exit scripts/view_compare.tcl > "$out/compare.log" 2>&1
 status=$?
 if [ "$status" -ne 1 ] || ! grep -q "adc_x\[0\] hold adc_clk rise has no arc in the view" "$out/compare.log"; then
