@@ -169,9 +169,17 @@ build/cotdr/2_floorplan.odb: $(tone_channel_build_views)
 # load and setup checks that no larger clock transition lowers. The fast view, for
 # hold, gives early output changes that no larger clock transition raises, and the
 # inputs' pins alone.
+# The top reads an output's table at its own net's effective capacitance, less than
+# the lumped load that the table's slope was measured on, and its wire then starts
+# from the view's transition at the pin rather than from the partition's own driver:
+# on signoff-clean-11, u_tone3/scan_out[2] (0.52 pF) arrived 0.036 ns earlier through
+# the view than in flat timing, and u_tone2/bins_rd_data[43] (0.04 pF) 0.017 ns.
+# The late views take a tenth more of the load dependence and 5 ps on every output
+# change, which brought both within 0.010 ns on the same databases
+# (runs/2026-12-28-views.rst).
 VIEWS_OPENROAD ?= openroad -no_init -no_splash -exit
-views_model_slow := --delays late --envelope setup
-views_model_typ := --delays late --envelope setup
+views_model_slow := --delays late --envelope setup --load-scale 1.10 --delay-margin 0.005
+views_model_typ := --delays late --envelope setup --load-scale 1.10 --delay-margin 0.005
 views_model_fast := --delays early --envelope delays --input-pin-load
 tone_channel_signoff_views := $(foreach corner,slow typ fast,build/tone_channel/tone_channel_$(corner).lib)
 $(tone_channel_signoff_views) &: $(TONE_VIEWS_FROM) $(if $(filter build/tone_channel/7_final.odb,$(TONE_VIEWS_FROM)),build/tone_channel/7_final.gds) \

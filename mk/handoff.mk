@@ -88,10 +88,11 @@ $(HANDOFF)/cotdr/cotdr.lef: $(HANDOFF)/work/cotdr/cotdr_abstract.lef $(HANDOFF)/
 
 # The top's timing models, from the flat design at each corner, a late one for the
 # latest changes and setup and an early one for the earliest and hold. A timer reads a
-# pin's load as lumped, so that a driver at the chip top is later on it than on the
-# pin's wire and gives it a larger transition. The late model gives the clock pins
-# their loads' pins alone, so that a clock reaches them early and sharp, and the early
-# model does so for the data pins.
+# pin's load as lumped, on which a driving cell gives a larger transition than on the
+# pin's wire, and puts the wire's delay into that cell's. Each clock pin's capacitance
+# is the lumped load on which the constraints' driving cell gives the transition that
+# the wire gives, and the setup checks take the wire's delay back
+# (write_clock_pins in scripts/port_figures.tcl).
 $(foreach corner,$(handoff_corners),$(HANDOFF)/cotdr/cotdr_$(corner)_late.lib $(HANDOFF)/cotdr/cotdr_$(corner)_early.lib) &: \
   $(foreach level,tone_channel cotdr,$(HANDOFF)/$(level)/$(level).v $(foreach corner,$(handoff_corners),$(HANDOFF)/$(level)/$(level)_$(corner).spef)) \
   $(HANDOFF)/cotdr/cotdr_func.sdc scripts/handoff_flat.tcl scripts/handoff_liberty.tcl scripts/port_figures.tcl scripts/model_values.py
@@ -104,9 +105,9 @@ $(foreach corner,$(handoff_corners),$(HANDOFF)/cotdr/cotdr_$(corner)_late.lib $(
 	for session in $$sessions; do wait $$session || exit 1; done
 	for corner in $(handoff_corners); do \
 	  for change in late early; do \
-	    case $$change in late) options="--load-scale 1.05 --clock-pin-load";; early) options="--load-scale 0.95 --input-pin-load";; esac; \
+	    case $$change in late) options="--load-scale 1.05";; early) options="--load-scale 0.95";; esac; \
 	    $(HANDOFF_PYTHON) scripts/model_values.py $(HANDOFF)/work/cotdr/cotdr_$${corner}_model.lib \
-	      $(HANDOFF)/work/cotdr/cotdr_$$corner.tsv --delays $$change $$options \
+	      $(HANDOFF)/work/cotdr/cotdr_$$corner.tsv --delays $$change $$options --effective-clock-load \
 	      --library cotdr_$${corner}_$$change --out $(HANDOFF)/cotdr/cotdr_$${corner}_$$change.lib || exit 1; \
 	  done; \
 	done

@@ -22,6 +22,7 @@ if {[catch {
   write_check_figures $figures {0.0 0.3 0.8 1.6} {0.0 0.15 0.4}
   write_delay_figures $figures {0.0 0.15 0.4}
   write_load_figures $figures $work/loads_$corner.sdc
+  write_clock_pins $figures {0.0 0.15 0.4} $handoff/$top/${top}_func.sdc $corner_libs($corner) $work/clock_pins_$corner
 } message]} { stop $message }
 close $figures
 puts "$work/${top}_$corner.tsv written"

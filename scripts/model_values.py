@@ -127,6 +127,7 @@ def read_file(name, delay_kind):
     loads = {}
     drives = {}
     pins = {}
+    effective = {}
     worse_delay = max if delay_kind == 'late' else min
     with open(name) as source:
         for number, line in enumerate(source, 1):
@@ -156,6 +157,8 @@ def read_file(name, delay_kind):
                     drives[key] = drive
                 elif fields[0] == 'pins' and len(fields) == 3:
                     pins[fields[1]] = float(fields[2])
+                elif fields[0] == 'clock_pin' and len(fields) == 5:
+                    effective[fields[1]] = float(fields[2])
                 elif fields[0] == 'load' and len(fields) == 4:
                     total, external = float(fields[2]), float(fields[3])
                     own = total - external
@@ -166,7 +169,7 @@ def read_file(name, delay_kind):
                     raise ValueError(line)
             except ValueError:
                 sys.exit(f'{name}:{number}: unreadable line: {line.rstrip()}')
-    return checks, delays, loads, drives, pins
+    return checks, delays, loads, drives, pins, effective
 
 
 def driven(checks, delays, drives):
@@ -231,7 +234,7 @@ def check_group(indent, pin, kind, clock, edge, grid, templates):
     return group
 
 
-def delay_group(indent, pin, related, edge, grid, load, old, load_scale, templates):
+def delay_group(indent, pin, related, edge, grid, load, old, load_scale, margin, templates):
     clock_slews = sorted(grid)
     total, own = load
     if edge == 'none':
@@ -253,7 +256,7 @@ def delay_group(indent, pin, related, edge, grid, load, old, load_scale, templat
             index = [total - own]
             values = values[:1]
         reference = interpolate(index, values, total)
-        rows = [[grid[clock_slew] + load_scale * (interpolate(index, values, point + own) - reference)
+        rows = [[grid[clock_slew] + margin + load_scale * (interpolate(index, values, point + own) - reference)
                  for point in index] for clock_slew in clock_slews]
         template = templates.setdefault(('delay', tuple(clock_slews), tuple(index)),
                                         f'delay_template_{len(templates) + 1}')
@@ -301,10 +304,13 @@ def main():
                         help='which output change the delays give')
     parser.add_argument('--load-scale', type=float, default=1.0,
                         help='factor on the load dependence, the derate that the reader does not apply')
+    parser.add_argument('--delay-margin', type=float, default=0.0,
+                        help='ns added to every output delay, negative for an early model')
     parser.add_argument('--input-pin-load', action='store_true',
                         help="give each data input its loads' pins alone, without the wire")
-    parser.add_argument('--clock-pin-load', action='store_true',
-                        help="give each clock input its loads' pins alone, without the wire")
+    parser.add_argument('--effective-clock-load', action='store_true',
+                        help='give each clock input the lumped load on which the driving cell of the '
+                             'constraints gives the transition that its wire gives')
     parser.add_argument('--envelope', action='append', choices=('setup', 'delays'), default=[],
                         help='the worst value at or below each clock transition, for setup checks or delays')
     parser.add_argument('--library', help='new library name')
@@ -320,7 +326,7 @@ def main():
     cells = library.groups('cell')
     if len(cells) != 1:
         sys.exit('model: not one cell')
-    checks, delays, loads, drives, input_pins = read_figures(options.figures, options.delays)
+    checks, delays, loads, drives, input_pins, effective = read_figures(options.figures, options.delays)
     driven(checks, delays, drives)
     envelope(checks, delays, options.envelope, options.delays)
     if not checks and not delays:
@@ -338,10 +344,10 @@ def main():
     used = set()
     for name, pin in pins.items():
         if pin.attribute('clock') == 'true':
-            if options.clock_pin_load:
-                if name not in input_pins:
-                    sys.exit(f'no pin load figure for {name}')
-                pin.items = [re.sub(r'capacitance : \S+;', f'capacitance : {input_pins[name]:.5f};', item)
+            if options.effective_clock_load:
+                if name not in effective:
+                    sys.exit(f'no effective load figure for {name}')
+                pin.items = [re.sub(r'capacitance : \S+;', f'capacitance : {effective[name]:.5f};', item)
                              if isinstance(item, str) else item for item in pin.items]
             continue
         direction = pin.attribute('direction')
@@ -372,7 +378,7 @@ def main():
                 if not shapes:
                     sys.exit(f'model: no delay arc on {name} to take its load dependence from')
                 new.append(delay_group(indent, name, related, edge, delays[key], loads[name], shapes[0],
-                                       options.load_scale, templates))
+                                       options.load_scale, options.delay_margin, templates))
                 used.add(('delay', key))
             covered = {(key[1], {'rise': 'rising_edge', 'fall': 'falling_edge', 'none': 'combinational'}[key[2]])
                        for key in keys}

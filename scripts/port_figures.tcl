@@ -221,3 +221,128 @@ proc write_lumped_drive {table libs driver clock_port load slews derate work} {
   }
   if {$rows != [llength $slews]} { error "the clock driver session gave $rows of [llength $slews] rows: $output" }
 }
+
+# The clock pins as a chip top reads them behind a driving cell. Behind the cell, a
+# timer puts the pin wire's delay into the cell's own delay on the net's resistance and
+# capacitance, and the pin statement (scripts/adc_capture.tcl) takes its clock at the
+# first cell on the net; with an ideal transition at the pin, as the figures are
+# measured, that delay stays in the clock path. So each clock gets a drive figure whose
+# early delay, the earliest arrival at a cell on the net after the arrival at the pin,
+# scripts/model_values.py adds to the setup checks. Hold checks keep it, where it adds
+# to the clock delay and so asks for more.
+# A timer also reads the pin's load as lumped, on which the cell gives a larger
+# transition than on the wire. The transition at the first cell behind the driving
+# cells of the constraints, less what the wire adds to an ideal one, is the one that
+# the model's checks are to be read at; the pin's capacitance is the lumped load on
+# which that cell gives it, from a session of the cell alone on lumped loads.
+proc write_clock_pins {table clock_slews constraints libs work} {
+  set clocks [port_clocks]
+  set firsts [dict create]
+  dict for {clock port} $clocks {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $port]]
+    if {![llength $loads]} { error "no cell on the net of clock pin $port" }
+    foreach slew $clock_slews {
+      set_input_transition $slew [get_ports $port]
+      lassign [first_cell $port $loads] first arrival pin_slew
+      puts $table [join [list drive $clock $slew $slew 0.0 [format %.6f $arrival] 0.0] \t]
+      if {$slew == 0.0} { dict set firsts $port [list $first [expr {$pin_slew - $slew}]] }
+    }
+  }
+  if {![dict size $firsts]} { error "no clock pin measured at an ideal transition" }
+
+  set source [open $constraints]
+  set drivers [dict create]
+  foreach line [split [read $source] \n] {
+    if {![regexp {^set_driving_cell } $line]} continue
+    if {[catch {eval $line} message]} { error "$line: $message" }
+    if {![regexp -- {-lib_cell (\S+) .*\[get_ports (?:\{(.+)\}|(\S+))\]$} $line -> cell listed single]} { error "unread driving cell: $line" }
+    foreach port [concat $listed $single] { dict set drivers $port [list $cell $line] }
+  }
+  close $source
+  set targets [dict create]
+  dict for {port first} $firsts {
+    if {![dict exists $drivers $port]} { error "no driving cell on clock pin $port in $constraints" }
+    lassign $first pin added
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $port]]
+    lassign [first_cell $port $loads] - - driven_slew
+    dict set targets $port [list [expr {$driven_slew - $added}] [net_capacitance $port]]
+  }
+
+  # the driving cells alone on lumped loads, from a twentieth of each pin's load to
+  # twice it
+  set netlist [open $work.v w]
+  set names [dict keys $targets]
+  set ports [lmap port $names { string map {[ _ ] _} $port }]
+  puts $netlist "module clock_pins ([join [concat $ports [lmap port $ports { string cat y_$port }]] {, }]);"
+  foreach port $ports { puts $netlist "  input $port;\n  output y_$port;\n  sg13g2_buf_1 sink_$port (.A($port), .X(y_$port));" }
+  puts $netlist endmodule
+  close $netlist
+  set script [open $work.tcl w]
+  foreach lib $libs { puts $script [list read_liberty $lib] }
+  puts $script [list read_verilog $work.v]
+  puts $script "link_design clock_pins"
+  puts $script "create_clock -name drive -period 10"
+  foreach name $names port $ports {
+    lassign [dict get $targets $name] target load
+    set line [lindex [dict get $drivers $name] 1]
+    regsub {\[get_ports .*\]$} $line "\[get_ports $port\]" line
+    puts $script $line
+    puts $script "set_input_delay 0 -clock drive \[get_ports $port\]"
+    puts $script [list set load($port) $load]
+    puts $script [list set driver($port) $line]
+  }
+  puts $script [list set ports $ports]
+  puts $script {
+    foreach port $ports {
+      foreach fraction {0.05 0.1 0.2 0.3 0.4 0.5 0.6 0.7 0.8 0.9 1.0 1.2 1.5 2.0} {
+        # a new load alone leaves the driving cell's delay as it was
+        set_load [expr {$fraction * $load($port)}] [get_ports $port]
+        eval $driver($port)
+        sta::redirect_string_begin
+        report_checks -to [get_ports y_$port] -unconstrained
+        sta::redirect_string_end
+        puts [format "lumped %s %.6f %.6f" $port [expr {$fraction * $load($port)}] [get_property [get_pins sink_$port/A] slew_max_rise]]
+      }
+    }
+  }
+  close $script
+  set output [exec sta -no_init -no_splash -exit $work.tcl 2>@1]
+  foreach name $names port $ports {
+    lassign [dict get $targets $name] target load
+    set points {}
+    foreach line [split $output \n] {
+      if {[regexp {^lumped (\S+) (\S+) (\S+)$} $line -> row cap slew] && $row eq $port} { lappend points [list $cap $slew] }
+    }
+    if {[llength $points] != 14} { error "the clock pin session gave [llength $points] of 14 loads for $name: $output" }
+    set effective ""
+    foreach low [lrange $points 0 end-1] high [lrange $points 1 end] {
+      lassign $low c0 s0
+      lassign $high c1 s1
+      if {$target >= $s0 && $target <= $s1 && $s1 > $s0} {
+        set effective [expr {$c0 + ($target - $s0) * ($c1 - $c0) / ($s1 - $s0)}]
+        break
+      }
+    }
+    if {$effective eq ""} { error "clock pin $name: transition [format %.4f $target] ns lies outside the lumped loads' [lindex $points 0 1] to [lindex $points end 1] ns" }
+    puts $table [join [list clock_pin $name [format %.6f $effective] [format %.6f $target] $load] \t]
+  }
+}
+
+# the earliest cell on a clock pin's net, its arrival after the pin's and its transition
+proc first_cell {port loads} {
+  sta::redirect_string_begin
+  report_checks -path_delay min_max -group_path_count 1
+  sta::redirect_string_end
+  set start [get_property [sta::find_pin $port] arrival_min_rise]
+  set first ""
+  foreach load $loads {
+    set arrival [get_property $load arrival_min_rise]
+    if {![string is double -strict $arrival]} continue
+    if {$first eq "" || $arrival < [lindex $first 1]} {
+      set first [list [get_full_name $load] $arrival [get_property $load slew_max_rise]]
+    }
+  }
+  if {$first eq ""} { error "no arrival at the cells of clock pin $port" }
+  lset first 1 [expr {[lindex $first 1] - $start}]
+  return $first
+}
