@@ -270,8 +270,8 @@ from.
      - pins, obstructions and antenna figures
      - pins, obstructions and antenna figures
    * - Liberty, slow, typ and fast
-     - timing model written from the flat design
-     - the timing views that the top is timed with
+     - late and early timing models written from the flat design
+     - the timing views that the top is signed off with
    * - Verilog netlist
      - without and with supply pins
      - without and with supply pins
@@ -314,76 +314,64 @@ of these.
 Timing views and flat timing
 ----------------------------
 
-The top's Liberty is written from the flat design, both levels' netlists with
-their parasitics, one corner a session, from the functional constraints without
-port drivers, so its arcs count from the clocks at the block's pins. The model
-carries no on-chip variation and keeps one clock-to-output delay for each clock
-edge, the latest. The chip top must therefore add its own 5% derate to the
-model's arcs and keep hold margin on the block's outputs. On every port path
-the model asks less than flat timing, by at most the amounts below.
+The top's Liberty is written from flat timing of both levels, their netlists
+with their parasitics, one corner a session, from the functional constraints
+without port drivers, so that its arcs count from the clocks at the block's
+pins. For each corner there are two models: ``cotdr_<corner>_late.lib`` with
+the latest output changes and the setup checks, and ``cotdr_<corner>_early.lib``
+with the earliest output changes and the hold checks. Each check is a table
+over the clock and data transitions at the pins, and each output change a
+table over the clock transition and the load. The block's on-chip variation
+(5% derate) is inside both models.
 
-.. list-table:: Top model against flat timing, largest optimism (ns)
-   :header-rows: 1
+The chip top reads them as OpenSTA or any timer with separate early and late
+libraries does, for example::
 
-   * - Figure
-     - Slow
-     - Typical
-     - Fast
-   * - input setup
-     - 0.268
-     - 0.174
-     - 0.123
-   * - input hold
-     - 0.269
-     - 0.177
-     - 0.123
-   * - latest output change
-     - 0.319
-     - 0.202
-     - 0.138
-   * - earliest output change
-     - 0.726
-     - 0.417
-     - 0.259
+    read_liberty -max cotdr_slow_late.lib
+    read_liberty -min cotdr_slow_early.lib
 
-The earliest output change is the figure that the model gives least well. The
-worst is ``reg_irq``, which flat timing changes 0.726 ns earlier than the
-model at the slow corner. Both sides of the comparison read the hand-off
-constraints without port drivers, and flat timing carries the 5% derate that
-the model leaves out.
+and applies no derate of its own to the block's arcs (for example
+``set_timing_derate -cell_delay 1.0`` on the block's instance, or derates set
+on the chip top's own cells only). Each clock pin's capacitance in the models
+is the lumped load on which the constraints' driving cell (sg13g2_buf_4) gives
+the transition that the pin's wire gives it, and the setup checks include the
+wire's delay to the first cell on the clock pin's net, which a timer puts into
+the driving cell's own delay. With a different driver the chip top's clock
+transition at the pin, and with it the checks, can differ from these figures.
 
-The top is timed with the partition's views, as sign-off times it. The views
-are written from the partition's nominal parasitics at every corner and without
-derate, so they are optimistic at the slow corner. On every partition pin of the
-four instances the worst slack with the views is compared with the flat slack.
+The top is signed off with the partition's views, one file a corner, which the
+hand-off also gives. They are written the same way from the partition alone:
+checks with the partition's derate over data transitions up to 2.5 ns and
+clock transitions as the top's trunk buffer gives them, output changes late in
+the slow and typical views and early in the fast one. The slow and typical
+views add a tenth to the load dependence of each output change and 5 ps,
+since the top reads an output's table at its net's effective capacitance
+(runs/2026-12-28-views.rst).
 
-.. list-table:: Partition views against flat timing, view slack less flat slack (ns)
-   :header-rows: 1
+``make handoff_compare`` times every port path of the top through the models
+and through flat timing, both from the hand-off constraints without port
+drivers, and every partition pin of the four instances with the views and with
+flat timing, in each mode. It fails where a model asks less than flat timing by
+more than 0.010 ns, where the top's model asks more by more than 0.100 ns
+(0.050 ns on the ADC lanes), where the ADC lanes' checks with the clock
+uncertainty differ from the pin statement of the same run by those amounts, or
+where the views read a setup at the slow corner or a hold at the fast corner
+better than flat timing by more than 0.010 ns. ``make handoff`` writes no
+manifest unless it passes. The tables below are its result.
 
-   * - Check
-     - Slow
-     - Fast
-   * - setup
-     - +0.048 to +0.549
-     - -0.080 to +0.244
-   * - hold
-     - -0.341 to +0.080
-     - -0.151 to +0.102
+.. include:: integration_compare.rst
 
-The views are thus up to 0.55 ns optimistic for setup and up to 0.10 ns for
-hold on a boundary path. Views written from the partition's parasitics at
-sign-off's scale, 1.12 at the slow corner and 0.88 at the fast one (trial Z of
-run top-11, on signoff-clean-9's partition), gave the same largest setup
-optimism, 0.550 ns at ``u_tone1/drift_corr[22]``, so the scale is not its
-cause; they took the largest fast hold optimism from 0.103 to 0.041 ns. The
-flow still writes the views from the nominal parasitics. Flat timing checks
-every boundary path at each sign-off, and the boundary paths keep at least
-0.427 ns of setup at the slow corner and 0.169 ns of hold at the fast corner
-there, so no boundary path is short. The setup optimism is larger than that
-smallest setup slack, so timing with the views alone, as sign-off times the
-top, would not show a short boundary path; flat timing is what covers it.
-These figures are from run signoff-clean-10 (``make handoff_compare``), which
-is made again after each run.
+Hold through the views at the slow corner and setup at the fast corner are not
+bounded: the views give the late output changes at the slow corner and the
+early ones at the fast corner, so those two checks read better than flat
+timing by up to the amounts in the last table. The least flat slack in the
+same rows is larger than that optimism, so the flat margin covers it, and
+flat timing checks every boundary path at each sign-off as well.
+
+The top's own build reads the views of release 1.1 (flow/views_build.tcl),
+not these: a top built on the bounded views ended 1.839 ns short of setup
+(runs/2026-12-28-views.rst). Its sign-off, flat timing and the hand-off read
+the bounded views.
 
 Source of the figures
 ---------------------
@@ -440,11 +428,13 @@ Estimates and models
 These figures rest on a model or an estimate rather than on the routed
 layout's own timing:
 
-* The top is timed with the partition's Liberty views, written from the
-  partition's nominal parasitics without derate; flat timing checks the same
-  paths across the hierarchy (section Timing views and flat timing).
-* The top's hand-off Liberty is a model without on-chip variation, with one
-  clock-to-output delay for each clock edge.
+* The top is signed off with the partition's Liberty views, bounded against
+  flat timing for setup at the slow corner and hold at the fast corner; flat
+  timing checks the same paths across the hierarchy (section Timing views and
+  flat timing).
+* The top's hand-off models are tables measured at a grid of transitions; a
+  chip top's driver other than the constraints' driving cell sees the clock
+  pins as lumped loads.
 * The kit's extraction rules are nominal only; the slow and fast corners take
   1.12 and 0.88 of their capacitance, and resistance is nominal everywhere.
 * Power comes from a simulation without cell delays, so glitch power is left

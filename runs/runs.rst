@@ -433,6 +433,36 @@ the placed standard-cell area.
      - 0
      - n/a
      - 636,746
+   * - top-12
+     - (trial)
+     - cotdr
+     - routed repair and final stage, built on the first bounded views
+     - -1.839 / n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - signoff-clean-11
+     - b266a49
+     - tone_channel
+     - sign-off, SIGNOFF PASS
+     - +0.084 / 0
+     - +0.016
+     - 0
+     - 0
+     - 31,629
+     - 520,268
+   * - signoff-clean-11
+     - b266a49
+     - cotdr
+     - sign-off on the bounded views, SIGNOFF PASS
+     - +0.031 / 0
+     - +0.034
+     - 0
+     - 0
+     - 40,742
+     - 636,746
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -486,6 +516,14 @@ signoff-clean-10 is the tenth clean run, at d38e754, the first with all 11
 steps passed (2 h 26 min), whose synthesis and routed databases equal
 signoff-clean-9's byte for byte and whose repaired top equals top-11
 (2026-12-28-top-11.rst).
+top-12 is trial A, which took signoff-clean-10's partition and the top's
+synthesis through the top's build with the top timed on the first bounded
+partition views, at 8 threads in a trial build folder; its figure is the
+extracted setup after the routed repair, slow corner
+(2026-12-28-views.rst). signoff-clean-11 is the eleventh clean run, at
+b266a49, the first whose top is signed off on the bounded views
+(2 h 42 min, 11 steps passed); its hand-off comparison then showed the two
+residues of that record.
 
 Records
 -------
@@ -542,6 +580,14 @@ Records
 * release-1.1.rst: release 1.1, its run (signoff-clean-10), the verdicts of
   ``signoff run --release`` at both levels, the pin statement, the hand-off
   manifest and the open rows.
+* 2026-12-28-sequencer-mutant.rst: plan accesses swept over the sequencer's
+  preparation (plan_prep), the mutant on prep_fetch (worst acknowledge 160 ns
+  against 164.112 ns, caught by the crossing timing), and the port driver's
+  limit counted from the taking rise.
+* 2026-12-28-views.rst: the split of each difference between the release-1.1
+  views and models and flat timing, the bounded views and early and late
+  models, trial A (the top built on the bounded views), and repair rounds 2
+  and 3.
 
 RTL freeze
 ----------

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # deliberate test fault: the hold arc of adc_x[0] taken out of the top's slow models, for
-# the comparison with flat timing to refuse
+# the comparison with flat timing to refuse, as a missing arc or as a lane without its
+# hold check against the pin statement
 set -u
 handoff=${HANDOFF:-build/handoff}
 out=${OUT:-$handoff}/fault/missing_arc
@@ -33,11 +34,11 @@ done
 HANDOFF="$out" OUT="$out/compare" TABLES="$handoff/tables" VIEW_CORNERS=slow PARTITION_CORNERS=none STATEMENT_CORNERS=slow \
   sta -no_init -no_splash -threads 2 -exit scripts/view_compare.tcl > "$out/compare.log" 2>&1
 status=$?
-if [ "$status" -ne 1 ] || ! grep -q "adc_x\[0\] hold adc_clk rise has no arc in the view" "$out/compare.log"; then
+if [ "$status" -ne 1 ] || ! grep -Eq "adc_x\[0\] hold adc_clk rise has no arc in the view|no hold check of adc_x\[0\] against adc_clk" "$out/compare.log"; then
   echo "the comparison did not refuse a model without the hold arc of adc_x[0] (exit $status)"
   tail -n 5 "$out/compare.log"
   exit 1
 fi
 rm -rf "$out/cotdr" "$out/tone_channel" "$out/compare"
 echo "the comparison refused a model without the hold arc of adc_x[0]:"
-grep -E "VIEW COMPARE FAIL|no arc in the view" "$out/compare.log"
+grep -E "VIEW COMPARE FAIL|no arc in the view|no hold check" "$out/compare.log"
