@@ -6,7 +6,7 @@ timing. They state the clock insertion that the chip top must balance, the
 timing that the block needs at its pins, and the ADC capture margins per lane.
 The function, ports and timing rules are those of the Uxbridge-COTDR
 specification and its interface specification. The figures are measured on the
-routed top and partition of run signoff-clean-10, in which both levels are
+routed top and partition of run signoff-clean-12, in which both levels are
 signed off, flat across the hierarchy.
 
 Pins
@@ -16,7 +16,7 @@ Every signal pin lies on the outline's edge: on Metal2 on the north and south
 edges, on Metal3 on the west edge, and ``core_clk`` on Metal4 at the south
 edge's east end. No pin lies on the east edge. The table gives each port or bus with its edge and the
 span of its pins along that edge, from the hand-off abstract of run
-signoff-clean-10. The LEF abstract in the hand-off is the reference for every
+signoff-clean-12. The LEF abstract in the hand-off is the reference for every
 pin's shape.
 
 .. include:: integration_pins.rst
@@ -185,7 +185,7 @@ D pin minus the clock arrival at its clock pin, each the mean of its early and
 late arrival. Lane skew is the spread of the lane offsets over the 24 lanes at
 one corner.
 
-.. list-table:: ADC capture summary, run signoff-clean-10 (ns)
+.. list-table:: ADC capture summary, run signoff-clean-12 (ns)
    :header-rows: 1
 
    * - Figure
@@ -206,7 +206,7 @@ one corner.
 
 At its pins the block needs each ADC lane stable from 0.586 ns before to
 0.461 ns after each ``adc_clk`` rise at the ``adc_clk`` pin (run
-signoff-clean-10). Both figures are the largest over the 24 lanes and the slow
+signoff-clean-12). Both figures are the largest over the 24 lanes and the slow
 and fast corners, and they contain the clock uncertainty of the constraints.
 The block therefore accepts lane data that changes between 0.461 ns and
 9.414 ns after a rise, which contains the ADC's 1.0 to 5.0 ns with 0.539 ns to
@@ -242,7 +242,7 @@ synchronizer and pipeline, so that the tester holds the resets directly. Both
 are static in each mode. Chains 4t to 4t + 3 run through partition t (876 or
 877 flops each), chains 16 and 17 are the top's core_clk chains (1,556 and
 1,554 flops), chain 18 its adc_clk chain (728 flops) and chain 19 its reg_clk
-chain (266 flops), in run signoff-clean-10. In shift the tester drives the
+chain (266 flops), in run signoff-clean-12. In shift the tester drives the
 25 MHz test clock onto ``core_clk``, ``adc_clk`` and ``reg_clk``, and each
 chain shifts on the clock of its domain; the shift mode's constraints time
 every port against its domain's scan clock. scripts/scan_shift.py shifts a
@@ -391,11 +391,11 @@ its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one.
      - Database
      - Parasitics
    * - partition
-     - signoff-clean-10
+     - signoff-clean-12
      - ``tone_channel`` at 7_final (``make tone_channel_final``)
      - extracted
    * - top
-     - signoff-clean-10
+     - signoff-clean-12
      - ``cotdr`` at 7_final (``make cotdr_final``)
      - extracted
 
@@ -419,7 +419,7 @@ top's TopMetal1 straps cross its Metal5 straps. The drop limits are 1.0% of
 1.2 V for the top and 2.0% for each partition (scripts/ir_drop.tcl). On the
 workload of sign-off the top's own drop is 0.178% on VDD and 0.136% on VSS at
 125.49 mW with its partitions, and a partition's 0.342% and 0.163% (run
-signoff-clean-10). At 1.2 V that workload draws about 105 mA on each rail for
+signoff-clean-12). At 1.2 V that workload draws about 105 mA on each rail for
 the whole block, of which about 23 mA is each partition's (27.22 mW).
 
 Estimates and models

@@ -463,6 +463,26 @@ the placed standard-cell area.
      - 0
      - 40,742
      - 636,746
+   * - signoff-clean-12
+     - bd092c2
+     - tone_channel
+     - sign-off, SIGNOFF PASS
+     - +0.084 / 0
+     - +0.016
+     - 0
+     - 0
+     - 31,629
+     - 520,268
+   * - signoff-clean-12
+     - bd092c2
+     - cotdr
+     - sign-off on the bounded views, SIGNOFF PASS
+     - +0.031 / 0
+     - +0.034
+     - 0
+     - 0
+     - 40,742
+     - 636,746
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -523,7 +543,10 @@ extracted setup after the routed repair, slow corner
 (2026-12-28-views.rst). signoff-clean-11 is the eleventh clean run, at
 b266a49, the first whose top is signed off on the bounded views
 (2 h 42 min, 11 steps passed); its hand-off comparison then showed the two
-residues of that record.
+residues of that record. signoff-clean-12 is the twelfth, at bd092c2, with
+both residues mended and one routed repair round (2 h 14 min, 11 steps
+passed); its netlists and DEF equal signoff-clean-10's and signoff-clean-11's
+byte for byte, and it is release 1.2 (release-1.2.rst).
 
 Records
 -------
@@ -584,6 +607,9 @@ Records
   preparation (plan_prep), the mutant on prep_fetch (worst acknowledge 160 ns
   against 164.112 ns, caught by the crossing timing), and the port driver's
   limit counted from the taking rise.
+* release-1.2.rst: release 1.2, its run (signoff-clean-12), the verdicts of
+  ``signoff run --release`` at both levels and every mode and corner, the
+  hand-off and its comparison, and the open rows.
 * 2026-12-28-views.rst: the split of each difference between the release-1.1
   views and models and flat timing, the bounded views and early and late
   models, trial A (the top built on the bounded views), and repair rounds 2

@@ -2,6 +2,7 @@ name,figure,value
 cotdr,bench_drift_loop_cycles,21
 cotdr,bench_pair_rate_msps,99.998
 cotdr,bench_pairs_lost,0
+cotdr,bench_plan_prep_ack_ns,120
 cotdr,cell_area_um2,636746
 cotdr,core_area_um2,7.52967e+06
 cotdr,die_area_um2,7.52967e+06
