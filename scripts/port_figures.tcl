@@ -165,6 +165,29 @@ proc net_capacitance {port {part Total}} {
   return $value
 }
 
+# A small timing session of its own: each input port drives a sg13g2_buf_1 (sink_PORT)
+# onto an output y_PORT, clocked by a clock named drive. Returns the open script, to
+# which the caller adds its body before run_harness.
+proc open_harness {work libs module inputs} {
+  set netlist [open $work.v w]
+  puts $netlist "module $module ([join [concat $inputs [lmap port $inputs { string cat y_$port }]] {, }]);"
+  foreach port $inputs { puts $netlist "  input $port;\n  output y_$port;\n  sg13g2_buf_1 sink_$port (.A($port), .X(y_$port));" }
+  puts $netlist endmodule
+  close $netlist
+  set script [open $work.tcl w]
+  foreach lib $libs { puts $script [list read_liberty $lib] }
+  puts $script [list read_verilog $work.v]
+  puts $script "link_design $module"
+  puts $script "create_clock -name drive -period 10"
+  return $script
+}
+
+# closes a session's script, runs it and returns what it printed
+proc run_harness {script work} {
+  close $script
+  exec sta -no_init -no_splash -exit $work.tcl 2>@1
+}
+
 # The delay and transition of a clock driver on a lumped load, as a timer computes them
 # at a block's clock pin from the load that its model gives, at each input transition,
 # in a session of its own: the driver's input transition, the transition at the pin,
@@ -172,14 +195,7 @@ proc net_capacitance {port {part Total}} {
 # cell on a port, which leaves out the cell's delay without load, as the figures
 # measured with that driving cell on the clock pin do.
 proc write_lumped_drive {table libs driver clock_port load slews derate work} {
-  set netlist [open $work.v w]
-  puts $netlist "module clock_drive (input a, output y);\n  sg13g2_buf_1 sink (.A(a), .X(y));\nendmodule"
-  close $netlist
-  set script [open $work.tcl w]
-  foreach lib $libs { puts $script [list read_liberty $lib] }
-  puts $script [list read_verilog $work.v]
-  puts $script "link_design clock_drive"
-  puts $script "create_clock -name drive -period 10"
+  set script [open_harness $work $libs clock_drive a]
   puts $script "set_input_delay 0 -clock drive \[get_ports a\]"
   puts $script [list set load $load]
   puts $script [list set derate $derate]
@@ -193,26 +209,25 @@ proc write_lumped_drive {table libs driver clock_port load slews derate work} {
     set text [sta::redirect_string_end]
     regexp {Total capacitance: (?:\S+-)?(\S+)} $text -> total
     set_load [expr {2 * $load - $total}] [get_ports a]
-    set pin [get_pins sink/A]
+    set pin [get_pins sink_a/A]
     foreach slew $slews {
       set_driving_cell -lib_cell $driver -input_transition_rise $slew -input_transition_fall $slew [get_ports a]
       set_timing_derate -early 1.0 -cell_delay
       set_timing_derate -late 1.0 -cell_delay
       sta::redirect_string_begin
-      report_checks -to [get_ports y] -unconstrained
+      report_checks -to [get_ports y_a] -unconstrained
       sta::redirect_string_end
       set nominal [get_property $pin arrival_max_rise]
       set_timing_derate -early [lindex $derate 0] -cell_delay
       set_timing_derate -late [lindex $derate 1] -cell_delay
       sta::redirect_string_begin
-      report_checks -to [get_ports y] -unconstrained
+      report_checks -to [get_ports y_a] -unconstrained
       sta::redirect_string_end
       puts [format "drive %s %.6f %.6f %.6f %.6f %.6f" $slew [get_property $pin slew_max_rise] $nominal \
         [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] $total]
     }
   }
-  close $script
-  set output [exec sta -no_init -no_splash -exit $work.tcl 2>@1]
+  set output [run_harness $script $work]
   set rows 0
   foreach line [split $output \n] {
     if {![regexp {^drive (\S+) (\S+) (\S+) (\S+) (\S+) \S+$} $line -> slew pin_slew nominal early late]} continue
@@ -270,18 +285,9 @@ proc write_clock_pins {table clock_slews constraints libs work} {
 
   # the driving cells alone on lumped loads, from a twentieth of each pin's load to
   # twice it
-  set netlist [open $work.v w]
   set names [dict keys $targets]
   set ports [lmap port $names { string map {[ _ ] _} $port }]
-  puts $netlist "module clock_pins ([join [concat $ports [lmap port $ports { string cat y_$port }]] {, }]);"
-  foreach port $ports { puts $netlist "  input $port;\n  output y_$port;\n  sg13g2_buf_1 sink_$port (.A($port), .X(y_$port));" }
-  puts $netlist endmodule
-  close $netlist
-  set script [open $work.tcl w]
-  foreach lib $libs { puts $script [list read_liberty $lib] }
-  puts $script [list read_verilog $work.v]
-  puts $script "link_design clock_pins"
-  puts $script "create_clock -name drive -period 10"
+  set script [open_harness $work $libs clock_pins $ports]
   foreach name $names port $ports {
     lassign [dict get $targets $name] target load
     set line [lindex [dict get $drivers $name] 1]
@@ -305,8 +311,7 @@ proc write_clock_pins {table clock_slews constraints libs work} {
       }
     }
   }
-  close $script
-  set output [exec sta -no_init -no_splash -exit $work.tcl 2>@1]
+  set output [run_harness $script $work]
   foreach name $names port $ports {
     lassign [dict get $targets $name] target load
     set points {}
