@@ -1,6 +1,8 @@
 PYTHON ?= python3
 YOSYS ?= yosys
 # Results repeat exactly at a given thread count, so it is set here for every stage.
+# THREADS_tone_channel or THREADS_cotdr, where given, pins one level's count apart
+# (flow/common.tcl).
 THREADS ?= 4
 export THREADS
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -144,21 +146,20 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call backend,$(level))))
 
 # views of the partition for the top
-# The top is built against views of the final partition and its extracted parasitics.
+# The top is built against views of the final partition and its extracted parasitics,
+# the same views, bounded against flat timing, that sign it off and go to the hand-off.
 # TONE_VIEWS_FROM=build/tone_channel/4_place.odb gives early views of the placed one.
-# The top's build reads views as OpenSTA writes them, and its sign-off and the
-# hand-off read views bounded against flat timing. The top built on the bounded views
-# of the trial of run top-12 ended at -1.839 ns of setup (runs/2026-12-28-views.rst).
+# The abstract and the clock arrivals inside the partition come from a session a
+# corner of their own (flow/views_build.tcl).
 TONE_VIEWS_FROM ?= build/tone_channel/7_final.odb
 tone_channel_build_views := build/tone_channel/tone_channel.lef \
-  $(foreach corner,slow typ fast,build/tone_channel/tone_channel_$(corner)_build.lib build/tone_channel/tone_channel_latency_$(corner).txt)
+  $(foreach corner,slow typ fast,build/tone_channel/tone_channel_latency_$(corner).txt)
 $(tone_channel_build_views) &: $(TONE_VIEWS_FROM) $(if $(filter build/tone_channel/7_final.odb,$(TONE_VIEWS_FROM)),build/tone_channel/7_final.gds) $(if $(filter build/tone_channel/4_place.odb,$(TONE_VIEWS_FROM)),build/tone_channel/4_place.checked) \
-  $(call stamp,tone_channel/build_views,flow/views_build.tcl constraints/tone_channel_func.sdc)
+  $(call stamp,tone_channel/build_views,flow/views_build.tcl flow/timing.tcl constraints/tone_channel_func.sdc)
 	for corner in slow typ fast; do \
 	  LEVEL=tone_channel CORNER=$$corner CHECKPOINT=$(TONE_VIEWS_FROM) $(OPENROAD) flow/views_build.tcl \
 	    > build/tone_channel/logs/views_$$corner.log 2>&1 || { tail -n 20 build/tone_channel/logs/views_$$corner.log; exit 1; }; \
 	done
-build/cotdr/2_floorplan.odb: $(tone_channel_build_views)
 
 # The bounded views, one session a corner and mode, all side by side, then the
 # figures of each corner's model, the functional mode's first and the shift mode's for
@@ -195,6 +196,7 @@ $(tone_channel_signoff_views) &: $(TONE_VIEWS_FROM) $(if $(filter build/tone_cha
 	  build/tone_channel/views_$(corner)_func.tsv build/tone_channel/views_$(corner)_shift.tsv \
 	  $(views_model_$(corner)) --out build/tone_channel/tone_channel_$(corner).lib &&) true
 tone_channel_views := $(tone_channel_build_views) $(tone_channel_signoff_views)
+build/cotdr/2_floorplan.odb: $(tone_channel_views)
 
 .PHONY: tone_channel_views
 tone_channel_views: $(tone_channel_views)

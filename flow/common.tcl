@@ -2,7 +2,13 @@ set level $::env(LEVEL)
 set build build/$level
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set flow_dir [file dirname [info script]]
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+# THREADS_LEVEL, where given, pins a level's thread count apart from THREADS, since a
+# level's results repeat exactly only at one count.
+if {[info exists ::env(THREADS_$level)]} {
+  set_thread_count $::env(THREADS_$level)
+} else {
+  set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+}
 
 source $flow_dir/$level/settings.tcl
 
@@ -20,9 +26,11 @@ foreach size $sram_sizes {
   lappend corner_libs(typ) $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_typ_1p20V_25C.lib
   lappend corner_libs(fast) $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_fast_1p32V_m55C.lib
 }
+# A hardened block is timed with the views that sign the level above it off, bounded
+# against flat timing (flow/views.tcl), in its build as at sign-off.
 foreach block $hard_blocks {
   lappend macro_lefs build/$block/$block.lef
-  foreach corner {slow typ fast} { lappend corner_libs($corner) build/$block/${block}_${corner}_build.lib }
+  foreach corner {slow typ fast} { lappend corner_libs($corner) build/$block/${block}_${corner}.lib }
 }
 
 proc read_views {} {

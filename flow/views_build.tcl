@@ -1,10 +1,10 @@
 source [file dirname [info script]]/common.tcl
+source $flow_dir/timing.tcl
 
-# The views that the top's build reads, as OpenSTA writes them from the partition's
-# nominal parasitics, with the abstract and the clock arrivals inside the partition.
-# The top is timed at sign-off with the views of flow/views.tcl instead.
-# One corner a session: with several corners loaded, every view gets the slow corner's
-# clock-to-output, which hides hold at the top.
+# The partition's abstract and the clock arrivals inside it, which the top's tree is
+# balanced against (flow/cotdr/clock_balance.tcl). The top is timed in its build, at
+# sign-off and at the hand-off with the views of flow/views.tcl alone.
+# One corner a session, as for the views.
 set corner $::env(CORNER)
 set checkpoint $::env(CHECKPOINT)
 set spef [file rootname $checkpoint].spef
@@ -23,8 +23,12 @@ puts $copy $text
 close $copy
 read_sdc $build/views_${corner}.sdc
 source $flow_dir/rc.tcl
+# the extraction at sign-off's capacitance scale of the corner, as the views and flat
+# timing read it
 if {$::clock_tree_built} {
-  read_spef $spef
+  set scale [expr {[dict exists $extraction_scales $corner] ? [dict get $extraction_scales $corner] : 1.0}]
+  scaled_spef $spef $build/views_build_$corner.spef $scale
+  read_spef $build/views_build_$corner.spef
 } else {
   estimate_parasitics -placement
 }
@@ -42,7 +46,6 @@ puts $latency [format "%.4f %.4f %.4f" [mean_clock_arrival core_clk] \
   [tcl::mathfunc::min {*}$sink_arrivals] [tcl::mathfunc::max {*}$sink_arrivals]]
 close $latency
 
-write_timing_model -library_name ${top}_$corner -cell_name $top $build/${top}_${corner}_build.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$top.lef
 }
