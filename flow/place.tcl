@@ -53,6 +53,110 @@ if {[info exists datapath_columns]} {
   puts "datapath columns: [llength $column_insts] registers"
 }
 
+# registers beside SRAM outputs
+# Each SRAM of the level whose data outputs feed registers through one cell that
+# drives registers alone (a select mux), and with sram_output_direct those that they
+# load straight, gets those registers and cells in the rows under its output pins, at
+# the mean x of the pins that reach them, before global placement. Otherwise the placer draws them toward the logic that reads them:
+# on signoff-clean-12 all 64 sweep plan word registers lay beside the west plan SRAM,
+# and the east one reached its 32 across 1,100 to 1,800 um through three wire buffers
+# (0.82 ns) on its worst read path. They stay put through global placement and are
+# then released, as the columns are.
+set sram_output_insts {}
+if {[info exists sram_output_registers] && $sram_output_registers} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  proc is_register {inst} {
+    expr {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"}
+  }
+  set rows [$block getRows]
+  foreach sram [$block getInsts] {
+    if {![string match RM_IHPSG13_1P_* [[$sram getMaster] getName]]} continue
+    set sram_bottom [[$sram getBBox] yMin]
+    # wanted x of each register or cell, from the output pins that reach it
+    set wanted [dict create]
+    foreach iterm [$sram getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[$inst isBlock]} continue
+        if {[is_register $inst]} {
+          if {$sram_output_direct && [[$load getMTerm] getName] eq "D"} {
+            dict lappend wanted [$inst getName] $pin_x
+          }
+          continue
+        }
+        # a cell whose every output load is a register's data input
+        set outputs {}
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} { lappend outputs $out }
+        }
+        if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} continue
+        set registers {}
+        foreach next [[[lindex $outputs 0] getNet] getITerms] {
+          if {$next eq [lindex $outputs 0]} continue
+          set next_inst [$next getInst]
+          if {[$next_inst isBlock] || ![is_register $next_inst] || [[$next getMTerm] getName] ne "D"} {
+            set registers {}
+            break
+          }
+          lappend registers $next_inst
+        }
+        if {![llength $registers]} continue
+        dict lappend wanted [$inst getName] $pin_x
+        foreach register $registers { dict lappend wanted [$register getName] $pin_x }
+      }
+    }
+    # rows under the SRAM, nearest first; the cells through which data passes go in
+    # the nearest, the registers after them
+    set under {}
+    foreach row $rows {
+      set box [$row getBBox]
+      if {[$box yMax] > $sram_bottom || [$box yMax] < $sram_bottom - round($sram_output_depth * $dbu)} continue
+      if {[$box xMax] < [[$sram getBBox] xMin] || [$box xMin] > [[$sram getBBox] xMax]} continue
+      lappend under $row
+    }
+    set under [lsort -command {apply {{a b} { expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]} }}} $under]
+    if {![llength $under]} { utl::error FLW 431 "no rows under [$sram getName]" }
+    set entries {}
+    dict for {name xs} $wanted {
+      set inst [$block findInst $name]
+      set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+      lappend entries [list [expr {[is_register $inst] ? 1 : 0}] $x $inst]
+    }
+    set next_free [dict create]
+    set placed 0
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $entries]] {
+      lassign $entry kind x inst
+      set width [[$inst getMaster] getWidth]
+      set want [expr {round($x * 1.0) - $width / 2}]
+      set done 0
+      foreach row $under {
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set free [expr {[dict exists $next_free $row] ? [dict get $next_free $row] : [$box xMin]}]
+        set left [expr {max($want, $free)}]
+        set left [expr {[$box xMin] + int(ceil(($left - [$box xMin]) / double($site))) * $site}]
+        if {$left - $want > round($sram_output_slide * $dbu) || $left + $width > [$box xMax]} continue
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        dict set next_free $row [expr {$left + $width}]
+        lappend sram_output_insts $inst
+        incr placed
+        set done 1
+        break
+      }
+      if {!$done} { utl::warn FLW 432 "[$inst getName] left to the placer: no room under [$sram getName]" }
+    }
+    puts "registers beside SRAM outputs: [$sram getName], $placed of [llength $entries] placed"
+  }
+}
+
 # synchronizer nets
 # The net from a synchronizer's first stage to its second is kept as one wire through
 # global placement, so that the first stage drives the next flop alone. The timing-
@@ -80,7 +184,7 @@ with_test_controls_free {
   repair_design -verbose
   global_placement -density $place_density {*}$global_placement_args
 }
-foreach inst $column_insts { $inst setPlacementStatus PLACED }
+foreach inst [concat $column_insts $sram_output_insts] { $inst setPlacementStatus PLACED }
 foreach net $synchronizer_nets { $net setDoNotTouch 0 }
 
 # scan chains

@@ -33,6 +33,15 @@ set scan_by_clock_net 1
 # to 40%. At 0.55 it routed as well, but the cells spread over every free row and
 # setup after the tree was 0.6 ns worse (run top-3).
 set place_density 0.65
+# The plan SRAMs' read registers, and the select cells ahead of them, go in the rows
+# up to this depth under their SRAM's output pins, each within this slide of its pins'
+# mean x (flow/place.tcl). The sequencer's plan word registers, which the outputs load
+# straight, are left to the placer: with them under the SRAMs too (trial 1 of run
+# top-13), global routing kept an overflow of 132 at the spine's mouth.
+set sram_output_registers 1
+set sram_output_direct 0
+set sram_output_depth 40.0
+set sram_output_slide 20.0
 # The CORDIC is placed freely. With its stages' registers in columns under the east
 # plan SRAM the rows there packed to about 100% and global routing overflowed, and
 # with the stage of commit b3a9027 free placement is faster after the tree (run
