@@ -187,6 +187,15 @@ proc net_load {net} {
   }
   return $load
 }
+# A level may give eco_long_net_fanout to take nets of a few loads too, buffered as a
+# whole at their driver where that is a gate or register and the load is over
+# eco_long_net_fanout_cap: on trial 3 of run top-13, CORDIC stage 0's out_x[11], an
+# sg13g2_sdfrbpq_1, drove 200 fF to three loads at 1.26 ns of slew (1.19 ns of
+# clock-to-output), and the path into stage 1 ended 0.261 ns short. Buffers behind
+# buffers and on nets of 50 fF only added a stage, and the repair ended 0.011 ns below
+# its start (runs/2026-12-28-top-13.rst).
+set long_net_fanout [expr {[info exists eco_long_net_fanout] ? $eco_long_net_fanout : 1}]
+set long_net_fanout_cap [expr {[info exists eco_long_net_fanout_cap] ? $eco_long_net_fanout_cap : 0.0}]
 set long_nets 0
 if {[info exists eco_long_net_cap]} {
   sta::worst_slack_cmd max
@@ -210,15 +219,23 @@ if {[info exists eco_long_net_cap]} {
     set drivers [get_pins $driver_name]
     set net [get_nets -of_objects $drivers]
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $loads] != 1} continue
+    if {![llength $loads] || [llength $loads] > $long_net_fanout} continue
     set load [net_load $net]
     if {$load <= $eco_long_net_cap} continue
     set driver [sta::sta_to_db_pin $drivers]
     if {$driver eq "NULL"} continue
+    if {[llength $loads] > 1 && ($load <= $long_net_fanout_cap ||
+        [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]])} continue
     lassign [$driver getAvgXY] found x y
     set where "at its driver"
     if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      lassign [[sta::sta_to_db_pin $loads] getAvgXY] found load_x load_y
+      set load_x 0.0
+      set load_y 0.0
+      foreach load_pin $loads {
+        lassign [[sta::sta_to_db_pin $load_pin] getAvgXY] found pin_x pin_y
+        set load_x [expr {$load_x + $pin_x / double([llength $loads])}]
+        set load_y [expr {$load_y + $pin_y / double([llength $loads])}]
+      }
       set x [expr {($x + $load_x) / 2.0}]
       set y [expr {($y + $load_y) / 2.0}]
       set where "halfway from its driver"
@@ -228,10 +245,11 @@ if {[info exists eco_long_net_cap]} {
       -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
                       [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
       -buffer_name eco_long_$long_nets -net_name eco_long_net_$long_nets
-    utl::info FLW 525 [format "%s: %.1f fF %s %s" [get_full_name $loads] [expr {$load * 1000}] $where $driver_name]
+    utl::info FLW 525 [format "%s: %.1f fF %s %s" [join [lmap load_pin $loads { get_full_name $load_pin }] {, }] \
+      [expr {$load * 1000}] $where $driver_name]
   }
 }
-utl::info FLW 526 "$long_nets long single-load nets buffered"
+utl::info FLW 526 "$long_nets long nets buffered"
 # At the top the setup repair stops with RSZ-0074 on a net whose global route misses
 # one of its pins, also on a global route made afresh. Such a net is left alone and the
 # repair runs again, up to eco_setup_attempts times. A second attempt that removed
@@ -507,7 +525,18 @@ proc register_slacks {name} {
 # before this step, at the slow corner, so that the step does not widen the skew over
 # the block: on the trial of run top-10 a delay cell took CORDIC stage 0's sign_fill
 # 0.4 ns past the latest sink, and the skew over every core_clk sink from 0.99 ns to
-# 1.34 ns.
+# 1.34 ns. The ceiling is taken from the registers that the tree clocks, not from those
+# behind an earlier round's delay cell: on trial A of run top-12 each of three rounds
+# raised it by the delays of the round before (3.767, 3.899, 4.111 ns), and the sinks
+# spread from 1.162 to 1.251 ns (runs/2026-12-28-top-13.rst).
+proc tree_clocked {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match eco_clock_* [[$iterm getInst] getName]]} { return 0 }
+  }
+  return 1
+}
 proc late_clock {pin} {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq ""} { utl::error FLW 531 "no clock arrival at [get_full_name $pin]" }
@@ -519,7 +548,7 @@ if {[info exists eco_clock_delay_cells]} {
   set clock_ceiling -1e9
   foreach pin [get_pins -hierarchical */CLK] {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival > $clock_ceiling} { set clock_ceiling $arrival }
+    if {$arrival ne "" && $arrival > $clock_ceiling && [tree_clocked $pin]} { set clock_ceiling $arrival }
   }
   utl::info FLW 532 [format "latest register clock %.3f ns at the slow corner" $clock_ceiling]
   set endpoints {}

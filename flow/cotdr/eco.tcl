@@ -10,6 +10,12 @@
 # eco_resize_move um takes back its former size and place.
 set eco_resize_move 15.0
 
+# Long nets on failing paths are buffered as a whole up to this many loads, not only
+# single-load ones, where their driver is no buffer and their load over this
+# (flow/eco.tcl).
+set eco_long_net_fanout 4
+set eco_long_net_fanout_cap 0.100
+
 proc hold_unchanged {before} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
