@@ -351,29 +351,64 @@ for {set round 1} {[info exists eco_place_rounds] && $round <= $eco_place_rounds
 }
 foreach inst $held_at_size { $inst setDoNotTouch 0 }
 
+# the instance that drives a net (insert_buffer appends a number to the name it is given)
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  utl::error FLW 545 "no driver on [$net getName]"
+}
+# A cell in front of some loads of a net, placed at their centre (insert_buffer); the
+# cell, the net and the net that the cell adds.
+proc insert_cell {net pins buffer_name net_name {master ""}} {
+  global eco_leaf_delay_cells
+  if {$master eq ""} { set master [lindex $eco_leaf_delay_cells 0] }
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found px py
+    set x [expr {$x + double($px) / $units / [llength $pins]}]
+    set y [expr {$y + double($py) / $units / [llength $pins]}]
+  }
+  insert_buffer -buffer_cell $master -net [get_nets [$net getName]] \
+    -load_pins [get_pins $pins] -location [list $x $y] -buffer_name $buffer_name -net_name $net_name
+  # With every load of the net given, the net keeps its loads and the new one lies
+  # between the driver and the cell; with some, the new net takes them.
+  set cell [net_driver [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]]
+  set in_net [[$cell findITerm A] getNet]
+  set out_net [[$cell findITerm X] getNet]
+  if {[$net getSigType] eq "CLOCK"} {
+    $in_net setSigType CLOCK
+    $out_net setSigType CLOCK
+  }
+  return [list $cell $net [expr {$in_net eq $net ? $out_net : $in_net}]]
+}
+# the cell out again, every pin back on the net that it was on
+proc remove_cell {delay} {
+  lassign $delay cell net other
+  set iterms {}
+  foreach iterm [$other getITerms] {
+    if {[$iterm getInst] ne $cell} { lappend iterms $iterm }
+  }
+  foreach iterm $iterms { $iterm disconnect }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $other
+  foreach iterm $iterms { $iterm connect $net }
+}
 # a delay cell in front of one clock pin, the first of eco_clock_delay_cells, at the
-# pin and on a clock net of its own: the cell, its output net and the net ahead of it
+# pin and on a clock net of its own (insert_cell above): the cell, the pin's net
+# before and the net that the cell adds
 proc add_clock_delay {clock_iterm pin_name buffer_name net_name} {
   global eco_clock_delay_cells
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set upstream [$clock_iterm getNet]
-  lassign [$clock_iterm getAvgXY] found x y
-  insert_buffer -buffer_cell [lindex $eco_clock_delay_cells 0] -net [get_nets [$upstream getName]] \
-    -load_pins [get_pins $pin_name] -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-    -buffer_name $buffer_name -net_name $net_name
-  set delay_net [$clock_iterm getNet]
-  $delay_net setSigType CLOCK
-  foreach iterm [$delay_net getITerms] {
-    if {[$iterm isOutputSignal]} { return [list [$iterm getInst] $delay_net $upstream] }
-  }
-  utl::error FLW 539 "no delay cell in front of $pin_name"
+  set delay [insert_cell [$clock_iterm getNet] [list $pin_name] $buffer_name $net_name \
+    [lindex $eco_clock_delay_cells 0]]
+  foreach net [lrange $delay 1 2] { $net setSigType CLOCK }
+  return $delay
 }
 proc remove_clock_delay {clock_iterm delay} {
-  lassign $delay delay_cell delay_net upstream
-  $clock_iterm disconnect
-  odb::dbInst_destroy $delay_cell
-  odb::dbNet_destroy $delay_net
-  $clock_iterm connect $upstream
+  remove_cell $delay
 }
 
 # early SRAM clocks
@@ -424,6 +459,49 @@ proc input_hold {name} {
   }
   return $hold
 }
+# SRAM input hold cells
+# An SRAM's later clock gives its inputs less hold. On trial 3 of run top-13 the west
+# plan SRAM stopped 0.13 ns short of its floor with 0.097 ns of hold at its address
+# input A_ADDR[5] (fast corner), and its clock alone set the block's skew to 0.801 ns
+# in scripts/clock_tree.tcl (runs/2026-12-28-top-13.rst). Where a level gives
+# eco_sram_hold_cells, each input of the SRAM short of eco_hold_margin with the chosen
+# clock cell then gets one of those cells (by delay, in the order given) in front of
+# its pin, the smallest that meets the margin while the pin keeps eco_setup_margin of
+# setup slack; if an input is left short, the clock cell is refused as before (the
+# cells that served other inputs stay). The address, enable and data inputs have
+# nanoseconds of setup slack (signoff-clean-12: the address over 5 ns).
+set sram_hold_cells 0
+proc add_sram_hold_cells {name} {
+  global eco_sram_hold_cells eco_hold_margin eco_setup_margin
+  set added {}
+  foreach pin [get_pins $name/*] {
+    if {[get_property $pin direction] ne "input" || [string match */A_CLK [get_full_name $pin]]} continue
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack >= $eco_hold_margin} continue
+    set upstream [[sta::sta_to_db_pin $pin] getNet]
+    if {$upstream eq "NULL"} continue
+    set index $::sram_hold_cells
+    set inserted [insert_cell $upstream [list [get_full_name $pin]] eco_sram_hold_$index \
+      eco_sram_hold_net_$index [lindex $eco_sram_hold_cells 0]]
+    set cell [lindex $inserted 0]
+    set best ""
+    foreach master $eco_sram_hold_cells {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      sta::worst_slack_cmd max
+      if {[get_property $pin slack_max] < $eco_setup_margin} break
+      set best $master
+      if {[get_property $pin slack_min] >= $eco_hold_margin} break
+    }
+    if {$best eq "" || [get_property $pin slack_min] < $eco_hold_margin} {
+      remove_cell $inserted
+      sta::worst_slack_cmd max
+      continue
+    }
+    incr ::sram_hold_cells
+    lappend added [list [get_full_name $pin] $best]
+  }
+  return $added
+}
 set sram_delays 0
 if {[info exists eco_skew_limit]} {
   sta::worst_slack_cmd max
@@ -468,18 +546,29 @@ if {[info exists eco_skew_limit]} {
         $delay_cell swapMaster [[ord::get_db] findMaster $master]
         sta::worst_slack_cmd max
         set new_arrival [slow_mean_arrival $clock_pin]
-        if {$new_arrival > $sram_top || [input_hold $name] < $eco_hold_margin} break
+        if {$new_arrival > $sram_top} break
+        # with hold cells at hand, the inputs' hold is mended for the chosen cell below
+        if {[input_hold $name] < $eco_hold_margin && ![info exists eco_sram_hold_cells]} break
         if {abs($new_arrival - $sram_floor) < $best_distance} {
           set best $master
           set best_distance [expr {abs($new_arrival - $sram_floor)}]
         }
         if {$new_arrival >= $sram_floor} break
       }
+      if {$best ne ""} {
+        $delay_cell swapMaster [[ord::get_db] findMaster $best]
+        sta::worst_slack_cmd max
+        if {[input_hold $name] < $eco_hold_margin} {
+          foreach entry [add_sram_hold_cells $name] {
+            utl::info FLW 544 [format "%s: %s in front of it for the clock's %s" {*}$entry $best]
+          }
+          if {[input_hold $name] < $eco_hold_margin} { set best "" }
+        }
+      }
       if {$best eq ""} {
         remove_clock_delay $clock_iterm $delay
         break
       }
-      $delay_cell swapMaster [[ord::get_db] findMaster $best]
       sta::worst_slack_cmd max
       set arrival [slow_mean_arrival $clock_pin]
       incr sram_delays
@@ -488,7 +577,7 @@ if {[info exists eco_skew_limit]} {
       $name $start $arrival $start_read [read_slack $name] $start_hold [input_hold $name]]
   }
 }
-utl::info FLW 537 "$sram_delays SRAM clock delay cells added"
+utl::info FLW 537 "$sram_delays SRAM clock delay cells added, $sram_hold_cells SRAM input hold cells"
 
 # capture clocks later
 # Where a level gives eco_clock_delay_cells, each register that still misses the setup
@@ -592,8 +681,119 @@ if {[info exists eco_clock_delay_cells]} {
   }
 }
 utl::info FLW 530 "$clock_delays registers clocked later"
+
+# early register clocks
+# Later capture clocks can take the latest sink past the block's skew limit from the
+# earliest registers: on trial 3 of run top-13 the skew over every core clock sink was
+# 0.924 ns at the slow corner, from u_trace_readout.last_bin[4] to CORDIC stage 2's
+# out_y[25], which had a later clock (runs/2026-12-28-top-13.rst). Where a level gives
+# eco_skew_limit, the registers of the level whose clock arrives earlier than the
+# latest sink (the partitions' included) less eco_skew_limit plus eco_skew_margin, by
+# the mean of their early and late arrival at the slow corner as the skew is judged,
+# get a delay cell in front of their clock pins: one for the early registers of each
+# clock net, so that a leaf of the tree moves as one. The cell is the first of
+# eco_leaf_delay_cells (by delay on a leaf's load, in the order given) that brings the
+# leaf's earliest register up to that floor, or the last short of it, while its latest
+# stays eco_skew_margin below the latest sink, the paths that the registers launch keep
+# the setup margin and their inputs the hold margin (or what they had, if less). Where
+# one cell cannot serve a leaf, each of its registers is tried alone. A cell for every
+# register, as first tried on trial 3, took 551 cells; a buf_1 in front of a whole leaf
+# of six or eight registers took them about 0.4 ns later, and their inputs below the
+# hold margin.
+# One delay cell in front of the clock pins of the registers of entries ({clock pin,
+# arrival} each) on one clock net; 1 if a cell stays.
+proc leaf_delay {net_name entries} {
+  global eco_leaf_delay_cells eco_setup_margin eco_hold_margin register_floor register_top
+  global early_delays early_registers
+  set block [ord::get_db_block]
+  set pins [lmap entry $entries { lindex $entry 0 }]
+  set names [lmap pin $pins { file dirname $pin }]
+  set low [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 1 }]]
+  set slacks_before {}
+  foreach name $names { dict set slacks_before $name [register_slacks $name] }
+  set delay [insert_cell [$block findNet $net_name] $pins eco_early_$early_delays eco_early_net_$early_delays]
+  set delay_cell [lindex $delay 0]
+  set best ""
+  set refusal ""
+  foreach master $eco_leaf_delay_cells {
+    $delay_cell swapMaster [[ord::get_db] findMaster $master]
+    sta::worst_slack_cmd max
+    set arrivals [lmap pin $pins { slow_mean_arrival $pin }]
+    if {[tcl::mathfunc::max {*}$arrivals] > $register_top} {
+      set refusal [format "%s: latest clock %.3f ns" $master [tcl::mathfunc::max {*}$arrivals]]
+      break
+    }
+    foreach name $names {
+      lassign [dict get $slacks_before $name] setup launch hold
+      lassign [register_slacks $name] new_setup new_launch new_hold
+      if {$new_launch < min($launch, $eco_setup_margin) || $new_hold < min($hold, $eco_hold_margin)} {
+        set refusal [format "%s: %s launch %.3f to %.3f ns, hold %.3f to %.3f ns" $master $name \
+          $launch $new_launch $hold $new_hold]
+        break
+      }
+    }
+    if {$refusal ne ""} break
+    set best $master
+    if {[tcl::mathfunc::min {*}$arrivals] >= $register_floor} break
+  }
+  if {$best eq ""} {
+    remove_cell $delay
+    sta::worst_slack_cmd max
+    utl::info FLW 541 [format "%s: %d registers from %.3f ns, no delay (%s)" \
+      $net_name [llength $pins] $low $refusal]
+    return 0
+  }
+  $delay_cell swapMaster [[ord::get_db] findMaster $best]
+  sta::worst_slack_cmd max
+  set arrivals [lmap pin $pins { slow_mean_arrival $pin }]
+  utl::info FLW 542 [format "%s: %s in front of %d registers, %.3f to %.3f ns" $net_name $best \
+    [llength $pins] $low [tcl::mathfunc::min {*}$arrivals]]
+  incr early_delays
+  incr early_registers [llength $pins]
+  return 1
+}
+set early_delays 0
+set early_registers 0
+if {[info exists eco_skew_limit] && [info exists eco_leaf_delay_cells]} {
+  sta::worst_slack_cmd max
+  set latest -1e9
+  set registers {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $eco_skew_clock]] {
+    set name [get_full_name $pin]
+    set arrival [slow_mean_arrival $name]
+    set latest [expr {max($latest, $arrival)}]
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    lappend registers [list $name $arrival]
+  }
+  if {[llength [info procs partition_sink_ranges]]} {
+    foreach range [partition_sink_ranges] { set latest [expr {max($latest, [lindex $range 1])}] }
+  }
+  set register_floor [expr {$latest - $eco_skew_limit + $eco_skew_margin}]
+  set register_top [expr {$latest - $eco_skew_margin}]
+  utl::info FLW 540 [format "latest core clock sink %.3f ns at the slow corner, register clock floor %.3f ns" \
+    $latest $register_floor]
+  # the early registers by clock net
+  set leaves {}
+  foreach entry $registers {
+    lassign $entry clock_pin arrival
+    if {$arrival >= $register_floor} continue
+    set inst [[sta::sta_to_db_pin [get_pins $clock_pin]] getInst]
+    if {[$inst isDoNotTouch]} continue
+    set net [[sta::sta_to_db_pin [get_pins $clock_pin]] getNet]
+    if {$net eq "NULL"} continue
+    dict lappend leaves [$net getName] $entry
+  }
+  dict for {net_name entries} $leaves {
+    if {[leaf_delay $net_name $entries]} continue
+    # a leaf that one cell cannot serve: its registers one by one
+    if {[llength $entries] > 1} {
+      foreach entry $entries { leaf_delay $net_name [list $entry] }
+    }
+  }
+}
+utl::info FLW 543 "$early_delays delay cells on $early_registers register clocks up to the skew floor"
 # What a later clock leaves is sized once more, on the paths into those registers.
-if {$clock_delays || $sram_delays} {
+if {$clock_delays || $sram_delays || $early_delays} {
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
     repair_setup -setup_margin $eco_setup_margin -skip_buffering
   }

@@ -16,6 +16,15 @@ set eco_resize_move 15.0
 set eco_long_net_fanout 4
 set eco_long_net_fanout_cap 0.100
 
+# An SRAM input whose hold a later SRAM clock takes under the margin gets one of these
+# in front of its pin, smallest delay first (flow/eco.tcl, SRAM input hold cells).
+set eco_sram_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+
+# The registers clocked earlier than the block's skew window allows get one of these in
+# front of the clock pins of a leaf's early registers, or of one register, first that
+# reaches the window (flow/eco.tcl, early register clocks).
+set eco_leaf_delay_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+
 proc hold_unchanged {before} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
