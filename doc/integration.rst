@@ -368,10 +368,9 @@ timing by up to the amounts in the last table. The least flat slack in the
 same rows is larger than that optimism, so the flat margin covers it, and
 flat timing checks every boundary path at each sign-off as well.
 
-The top's own build reads the views of release 1.1 (flow/views_build.tcl),
-not these: a top built on the bounded views ended 1.839 ns short of setup
-(runs/2026-12-28-views.rst). Its sign-off, flat timing and the hand-off read
-the bounded views.
+The top's build reads these views too, at every stage that times it, so its
+placement, tree and repairs are steered by the views that sign it off
+(runs/2026-12-28-top-13.rst).
 
 Source of the figures
 ---------------------

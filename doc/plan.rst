@@ -585,7 +585,9 @@ The band's west end holds ``adc_capture``, ``dc_gain`` and the FIFO write side
 against the ADC pins. Its centre holds the FIFO read side,
 ``sample_broadcast``, ``shot_sequencer``, ``drift_tracker`` and the core half
 of ``reg_block``. Each 256x64 SRAM (784 x 119 um) lies along the band's edge
-in one arm with its pins facing the band's logic. In each partition two 256x48
+in one arm with its pins facing the band's logic. The registers that take a
+register access's word from a plan SRAM, and the select cells ahead of them,
+are placed in the rows under that SRAM's output pins before global placement. In each partition two 256x48
 SRAMs (596 x 119 um) lie along the outer edge and two along the band-facing
 edge at the far end from the pins, with their pins facing the logic between
 them.
@@ -604,14 +606,15 @@ Clocking
 non-default rule runs north in the east strip to the band and west along the
 band to the centre, about 2,600 um. From the centre a balanced split feeds the
 four partition clock pins and the top's own core sinks. The top's tree is
-balanced against the partitions' internal latency from their timing views.
+balanced against the partitions' internal latency, measured on the routed
+partition.
 
 The trunk is built of sg13g2_buf_16 every 300 um and routed at default width
 with 0.42 um spacing, up to the centre buffer's input. At the centre one more
 buffer drives each partition pin from 25 um inside the band over a wire of the
 default rule, and one roots the top's own tree, which the tree builder grows
-below it. Each partition's slow view gives the mean clock latency of its
-registers. Delay cells and buffers go ahead of the top's root until the mean
+below it. The mean clock latency of the partition's registers is measured on
+the routed partition at the slow corner, on sign-off's extraction. Delay cells and buffers go ahead of the top's root until the mean
 arrival at the top's registers is within 0.05 ns of the partitions' (pin
 arrival plus that latency). Each partition SRAM's clock leaves out the last
 four balancing buffers of its branch, because its read paths bind. The repair
@@ -625,7 +628,7 @@ are loaded on every edge of the free-running clock, so that no branch of a
 stage's gated tree has to reach them where placement leaves them.
 
 The block's skew counts every core_clk sink, the partitions' included. The
-partitions' views give the earliest and latest arrival at their sinks as well
+partition's figures give the earliest and latest arrival at its sinks as well
 as the mean, and the tree stage reports them beside the top's own range. The
 top's gated trees are built apart from the rest of its tree, below their clock
 gates, so their sinks arrive late, and the tree clocks the top's plan SRAMs
@@ -633,7 +636,12 @@ ahead of every other sink. The repair on the routed database gives each SRAM
 that arrives earlier than the latest sink less 0.74 ns delay cells on its clock
 pin, after its sizing and ahead of its later capture clocks, which then take
 the read paths that this shortens; the skew over every sink then stays within
-the 0.8 ns limit (runs/2026-12-28-top-11.rst).
+the 0.8 ns limit (runs/2026-12-28-top-11.rst). An SRAM input that such a
+clock cell takes under the hold margin gets a hold cell in front of its pin. A
+later capture clock stays within the latest arrival that the tree gives a
+register of the top, and the top's registers that arrive earlier than the
+latest sink less 0.74 ns get a delay cell on their clock pins, one for the
+early registers of each leaf net of the tree (runs/2026-12-28-top-13.rst).
 
 .. list-table:: Core clock insertion budget, slow corner
    :header-rows: 1
@@ -665,6 +673,82 @@ Port delays count from the mean clock arrival at the port registers, except
 those of the ADC lanes, which count from ``adc_clk`` at the pin. Every
 partition output is driven by a flop and every partition input lands on a
 flop, so each side of a partition boundary gets about half the period.
+
+Flow
+----
+
+The flow is the project's own Tcl, one script a stage under flow/, run by the
+Makefile: synthesis, floorplan, power grid, placement with scan, clock tree,
+repair after the tree in each mode, global route with its repair, detailed
+route, the repair on the routed database, and fill and stream. flow/LEVEL holds
+what is the level's own (floorplan, pins, grid, settings; at the top the clock
+trunk, the balance against the partitions and the routed repair's steps). The
+top is built, signed off, timed flat and handed off with the partition's
+views of flow/views.tcl, bounded against flat timing; flow/views_build.tcl
+writes the partition's abstract and the clock arrivals inside it, which the
+top's tree is balanced against.
+
+One Liberty release serves everything: the flow, the partition's views, flat
+timing and sign-off read the kit's standard-cell Liberty, revision 0.1.4 (the
+``[[corner]]`` entries of signoff/tone_channel.toml and signoff/cotdr.toml).
+Before that, sign-off read the older copy under the flow's platform folder,
+revision 0.1.3, whose cells are faster: the partition of run backend-4 read
+setup +0.063 ns at sign-off on 0.1.3 and -0.0004 ns on 0.1.4.
+
+Make reruns a stage when the content of its committed inputs changes, not
+their dates. Each stage depends on a stamp under build/inputs, which lists the
+SHA-256 of every script, constraint and RTL file that the stage names as a
+prerequisite. scripts/stamp_inputs.sh writes the stamps while make reads the
+Makefile and rewrites one only when a hash or the list itself has changed, so
+a fresh checkout or a ``touch`` reruns nothing, and an edit reruns the stages
+that read the file and every stage after them. The kit files that the flow
+reads are stamped in the same way, because the installed kit has the same
+date on all of its files. The results of one stage still feed the next by
+date, so a build/ restored from a cache must keep its dates and its inputs
+folder. A stage that has no stamp yet is judged once by the dates of its
+inputs. ``make -n`` and ``make -q`` write the stamps too, so an edit that is
+undone before the next build still reruns its stages once. Make variables such
+as ``PERIOD_PS``, ``THREADS`` and ``TONE_VIEWS_FROM``, and the versions of the
+tools, are not part of the stamps. ``THREADS`` (4 unless given) sets
+OpenROAD's thread count for every stage, and ``THREADS_tone_channel`` or
+``THREADS_cotdr`` one level's apart from it, since results repeat exactly only
+at one thread count.
+
+Builds go to build/, which is not committed (a link to a cache folder works).
+``make LEVEL_final`` builds a level to its GDS (the top builds the partition
+first, since it reads its views), and ``make place`` and ``make
+signoff-early`` stop at placement.
+
+.. list-table:: Folders
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - rtl/
+     - SystemVerilog: common wrappers, the partition (tone), the top
+   * - tb/, tests/cases/
+     - the two testbenches, the four-state bench and the cases that model/
+       generates for them
+   * - model/
+     - the bit-exact reference model, the case generators and the FIR taps
+   * - constraints/
+     - one SDC per level and mode
+   * - flow/, Makefile, mk/
+     - the stages above, the hand-off and the size figures
+   * - signoff/
+     - sign-off configurations, the locked limits and the pending list
+   * - scripts/
+     - the project's own checks, the landing check, ``make signoff``, the
+       hand-off views and the pin table of the integration notes, the layout
+       pictures
+   * - tests/faults/
+     - the planted faults that each own check must refuse
+   * - doc/
+     - this specification, the interface specification, the design review and
+       the integration notes
+   * - runs/
+     - the run table, the flow's history and the records of runs that decided
+       something
 
 Verification
 ------------

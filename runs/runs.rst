@@ -483,6 +483,27 @@ the placed standard-cell area.
      - 0
      - 40,742
      - 636,746
+   * - top-13 trial 2
+     - (trial)
+     - cotdr
+     - final stage, built on the bounded views, placer's own placement
+     - -0.048 / -0.102
+     - +0.039
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - top-13 trial 3
+     - (trial)
+     - cotdr
+     - final stage, bounded views, plan read registers under their SRAM,
+       routed repair of bc3729b (attempt 3)
+     - +0.037 / 0
+     - +0.010
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -547,6 +568,13 @@ residues of that record. signoff-clean-12 is the twelfth, at bd092c2, with
 both residues mended and one routed repair round (2 h 14 min, 11 steps
 passed); its netlists and DEF equal signoff-clean-10's and signoff-clean-11's
 byte for byte, and it is release 1.2 (release-1.2.rst).
+top-13 is a set of trials at 7 threads in trial build folders, on
+signoff-clean-12's partition and synthesized top: trial 1 stopped at global
+route, trial 2 is the control on the bounded views alone, and trial 3 the
+build of 8a3ad10, whose first routed repair (attempt 1) ended at -0.261 ns.
+Attempt 3, the routed repair of bc3729b on the same routed database, ended at
++0.037 ns setup (slow) and +0.010 ns hold (fast), with the core_clk skew over
+every sink at 0.790 ns (2026-12-28-top-13.rst).
 
 Records
 -------
@@ -614,6 +642,11 @@ Records
   views and models and flat timing, the bounded views and early and late
   models, trial A (the top built on the bounded views), and repair rounds 2
   and 3.
+* 2026-12-28-top-13.rst: the cause of trial A, the top built on the views that
+  sign it off, the plan read registers under their SRAMs and the routed
+  repair's buffering of long nets of a few loads.
+* flow-history.rst: how the top's flow came to be, from the README of
+  release 1.2.
 
 RTL freeze
 ----------
