@@ -630,7 +630,8 @@ what holds for either order.
      - They never meet. The next trace starts only after the final word of
        the previous one is accepted, so no bin is read while it is written.
        ``trace_ready`` may stay low for any time.
-     - ``stall/readout_stall``
+     - ``stall/readout_stall``, ``reset_sweep/void_last_bin`` (readouts
+       held by ``trace_ready`` as a void restarts a one-shot trace)
    * - pair written into a full ADC FIFO
      - The pair is dropped and counted in ``PAIRS_LOST``, and the trace in
        progress is voided.
@@ -653,7 +654,11 @@ what holds for either order.
    * - void as the last shot's bins complete
      - The order is free. The trace either restarts or is streamed with only
        ``SHOT_VOID`` set, and no voided shot reaches a streamed bin.
-     - ``reset_adc/adc_void_in_shot``, ``reset_adc/void_states``
+     - ``reset_adc/adc_void_in_shot``, ``reset_adc/void_states``,
+       ``reset_sweep/void_last_bin`` (``adc_rst_n`` in a one-shot trace at
+       15 points from 14 samples before to 40 after the last bin's final
+       sample, five of them with ``trace_ready`` held low for 6 us, each
+       after a trace that leaves other bins in the SRAMs)
    * - access cut by ``reg_rst_n``
      - A write lands whole or not at all. ``reg_ack`` stays low during the
        reset, and the port takes a new request at the fifth ``reg_clk`` rise

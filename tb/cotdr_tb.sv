@@ -484,6 +484,13 @@ module cotdr_tb;
 
   always @(posedge probe_trigger) probe_rise_at = $realtime;
 
+  realtime offer_time = -1.0;
+
+  // first offer since offer_time was cleared
+  always @(posedge trace_valid) begin
+    if (offer_time < 0.0) offer_time = $realtime;
+  end
+
   // The n-th rise of a clock strictly after time t, or -1 when it has not come yet or lies too far
   // back. Where t comes from the other clock, a rise within 2 ps of it makes the order of the two
   // edges a matter of the simulator, so such a crossing is flagged and not judged.
@@ -1082,6 +1089,19 @@ module cotdr_tb;
     return value;
   endfunction
 
+  // rewrites a word of a loaded segment, which must already write that address
+  task automatic set_program_value(int segment, logic [15:0] address, logic [31:0] value);
+    bit found;
+    found = 1'b0;
+    for (int i = segment_start[segment]; i < segment_start[segment + 1] - 1; i++) begin
+      if (program_words[i][47:32] == address) begin
+        program_words[i][31:0] = value;
+        found = 1'b1;
+      end
+    end
+    if (!found) fail($sformatf("segment %0d writes no 0x%04h", segment, address));
+  endtask
+
   task automatic setup_case(string name);
     load_case(name);
     index_segments();
@@ -1656,6 +1676,8 @@ module cotdr_tb;
     start_trace(0);
     wait_trace_done();
     check_trace(0);
+
+    void_last_bin();
   endtask
 
   task automatic dc_check(logic [15:0] gain_address, logic [31:0] gain);
@@ -1923,6 +1945,160 @@ module cotdr_tb;
     wait_trace_done();
     wait_idle();
     expect_reg(TRACE_COUNT, 32'd2);
+    probe_tail();
+  endtask
+
+  // Traces of one shot whose pulse outlasts the bins (PULSE_LEN between the bins' end and SHOT_LEN,
+  // then at and above SHOT_LEN), each run twice. The trigger must fall PULSE_LEN samples after the
+  // shot's first pair or at the shot's end, although the readout has begun by then, and the shot 0
+  // of every trace that follows must see a rise.
+  task automatic probe_tail();
+    int pulses [3] = '{575, 588, 1000};
+    int segment;
+    int pulse;
+    realtime due;
+    real expected;
+    begin_step("probe_tail");
+    ready_mode = 0;
+    segment = trace_field(2, 11);
+    for (int i = 0; i < 3; i++) begin
+      pulse = pulses[i];
+      set_program_value(segment, PULSE_LEN, pulse);
+      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+        offer_time = -1.0;
+        start_trace(2);
+        wait_trace_done();
+        check_trace(2, 1'b0);
+        if (probe_rises != trace_rise_base + 1) begin
+          fail($sformatf("PULSE_LEN %0d: %0d trigger rises for one shot", pulse, probe_rises - trace_rise_base));
+          continue;
+        end
+
+        expected = (pulse < shot_len_of(2) ? pulse : shot_len_of(2)) * ADC_PERIOD;
+        due = rise_time[trace_rise_base % 1024] + expected;
+        if (offer_time < rise_time[trace_rise_base % 1024] || offer_time > due) begin
+          fail($sformatf("PULSE_LEN %0d: readout not begun before the trigger's fall", pulse));
+        end
+        if (due + 2.5 * core_period > $realtime) #(due + 2.5 * core_period - $realtime);
+        if (probe_trigger !== 1'b0) begin
+          fail($sformatf("PULSE_LEN %0d, SHOT_LEN %0d: probe_trigger still high %0.1f ns after the shot's first pair, expected to fall after %0.1f ns",
+                         pulse, shot_len_of(2), $realtime - rise_time[trace_rise_base % 1024], expected));
+        end else if (high_time[trace_rise_base % 1024] < expected - 2.5 * core_period ||
+                     high_time[trace_rise_base % 1024] > expected + 2.5 * core_period) begin
+          fail($sformatf("PULSE_LEN %0d: probe_trigger high for %0.1f ns, expected %0.1f ns", pulse,
+                         high_time[trace_rise_base % 1024], expected));
+        end
+      end
+    end
+    set_program_value(segment, PULSE_LEN, info[4 + 16 * 2 + 3]);
+
+    // two shots with the usual pulse after the longest one
+    start_trace(0);
+    wait_trace_done();
+    check_trace(0);
+  endtask
+
+  // Shortest ADC reset at points around the final sample of the last bin of a one-shot trace, counted
+  // from the trigger's rise, with trace_ready high and then held low for 6 us from the offer. The stream
+  // restarts at sample 0 after each reset, so the voided attempt and a whole restarted shot give the
+  // model's bins. Before each point a trace started in mid-stream refills the SRAMs with other bins, so
+  // a bin that neither wrote shows.
+  localparam int VOID_POINTS = 15;
+  localparam int VOID_HELD_FROM = 10;
+  int void_held_offsets [VOID_POINTS - VOID_HELD_FROM] = '{-2, 10, 22, 28, 34};
+
+  task automatic void_last_bin();
+    logic [31:0] voids_before;
+    logic [31:0] voids_after;
+    logic [31:0] status;
+    realtime aim;
+    realtime shot_start_time;
+    string note;
+    int last_sample;
+    int offset;
+    int rises;
+    int traces;
+    int restarts;
+    int streamed;
+    bit held;
+    begin_step("void_last_bin");
+    ready_mode = 0;
+    last_sample = 64 * (trace_field(2, 10) + bins_of(2)) - 1;
+    restarts = 0;
+    streamed = 0;
+    for (int point = 0; point < VOID_POINTS; point++) begin
+      held = point >= VOID_HELD_FROM;
+      offset = held ? void_held_offsets[point - VOID_HELD_FROM] : 6 * point - 14;
+
+      // refill from wherever the stream stands
+      wait_idle();
+      rises = probe_rises;
+      traces = traces_received;
+      write_reg(CTRL, 32'h1);
+      wait_rises(rises + 1, 20_000.0);
+      write_reg(CTRL, 32'h0);
+      wait_traces(traces + 1, 50_000.0);
+      if (traces_received != traces + 1) fail("refill trace not streamed");
+      else if (words_match(trace_start_index[traces % 64], 2, 1'b0)) fail("the refill trace gave the bins of the model");
+
+      start_trace(2);
+      read_reg(VOID_COUNT, voids_before);
+      write_reg(IRQ_STATUS, 32'hF);
+      if (held) ready_mode = 2;
+      offer_time = -1.0;
+      aim = rise_time[trace_rise_base % 1024] + (last_sample + offset) * ADC_PERIOD;
+      if (aim < $realtime) begin
+        fail($sformatf("offset %0d: too late to aim the ADC reset", offset));
+        continue;
+      end
+      #(aim - $realtime);
+      adc_rst_n = 1'b0;
+      repeat (4) @(posedge adc_clk);
+      release_adc_reset();
+      if (held) begin
+        wait_offered(50_000.0);
+        #(6_000.0);
+        ready_mode = 0;
+      end
+      wait_trace_done();
+      #(2_000.0);
+
+      rises = probe_rises - trace_rise_base;
+      traces = traces_received - trace_received_base;
+      read_reg(VOID_COUNT, voids_after);
+      read_reg(IRQ_STATUS, status);
+      note = held ? ", trace_ready held" : "";
+      $display("void_last_bin: reset %0d samples from the last bin's final sample%s: %0d trigger rises, VOID_COUNT +%0d, %0d traces",
+               offset, note, rises, voids_after - voids_before, traces);
+      if (rises < 1 || rises > 2) begin
+        fail($sformatf("offset %0d: %0d trigger rises for one shot and one void", offset, rises));
+        continue;
+      end
+      if (voids_after - voids_before != 32'(rises - 1)) begin
+        fail($sformatf("offset %0d: VOID_COUNT +%0d with %0d restarts", offset, voids_after - voids_before, rises - 1));
+      end
+      if (!status[1]) fail($sformatf("offset %0d: SHOT_VOID not set", offset));
+      if (traces != 1) fail($sformatf("offset %0d: %0d traces streamed", offset, traces));
+      if (probe_trigger !== 1'b0) fail($sformatf("offset %0d: probe_trigger high after the trace", offset));
+
+      // the stream follows the final bin sample of the shot that it carries
+      shot_start_time = rise_time[(trace_rise_base + rises - 1) % 1024];
+      if (offer_time < shot_start_time + (last_sample + 1) * ADC_PERIOD) begin
+        fail($sformatf("offset %0d: trace offered %0.1f ns after the %s first pair, before its bins end at %0.1f ns",
+                       offset, offer_time - shot_start_time, rises == 2 ? "restarted shot's" : "shot's",
+                       (last_sample + 1) * ADC_PERIOD));
+      end
+      if (rises == 2) begin
+        restarts++;
+        check_trace(2, 1'b1, trace_rise_base + 1);
+      end else begin
+        streamed++;
+        check_trace(2, 1'b0);
+      end
+      write_reg(IRQ_STATUS, 32'hF);
+    end
+    $display("void_last_bin: %0d voids restarted the trace, %0d left the attempt to be streamed", restarts, streamed);
+    if (restarts == 0 || streamed == 0) fail("the ADC resets did not straddle the end of the bins");
   endtask
 
   // the status of a transfer shows zero DC estimates once DC shift 0 has reached the adc domain
