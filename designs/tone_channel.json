@@ -26,7 +26,7 @@
     "inc": [],
     "data": ["tests/cases/tone"],
     "seconds": 10,
-    "plusargs": ["+test=rate", "+test=burst", "+test=settle", "+test=repeat", "+test=reset", "+test=full"]
+    "plusargs": ["+test=rate", "+test=burst", "+test=settle", "+test=repeat", "+test=reset", "+test=full", "+test=droop"]
   },
   "spec": "doc/plan.rst",
   "model": "model/tone.py",

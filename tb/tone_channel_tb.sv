@@ -19,8 +19,11 @@ module tone_channel_tb;
   localparam int FLAG_IGNORE_GAPS = 8;
   localparam int FLAG_EXACT_RESET = 16;
   localparam int FLAG_TEST_MODE = 32;
+  localparam int FLAG_RECORD = 64;
   localparam int SOURCE_FILE = 0;
+  localparam int SOURCE_XORSHIFT = 1;
   localparam int SOURCE_HELD = 2;
+  localparam int SOURCE_TONE = 3;
   localparam int SHOT_FIRST = 1;
   localparam int SHOT_MEAS = 2;
   localparam int SHOT_DONE = 4;
@@ -93,6 +96,7 @@ module tone_channel_tb;
   real period_ns = 7.352;
   int unsigned cycle = 0;
   int errors = 0;
+  bit measurements_expected = 1'b1;
   int shots_checked = 0;
   int bins_checked = 0;
 
@@ -123,6 +127,7 @@ module tone_channel_tb;
   logic [47:0] slot_old [8];
   bit          slot_either [8];
   bit          slot_optional [8];
+  bit          slot_record [8];
   int          slot_trace [8];
 
   initial begin
@@ -152,6 +157,14 @@ module tone_channel_tb;
 
   function automatic logic [31:0] shot_word(input int shot, input int index);
     return shot_mem[shot * SHOT_WORDS + index];
+  endfunction
+
+  // tone source, phase in turns
+  localparam real TONE_AMPLITUDE = 8000.0;
+  real tone_cycles = 0.0;
+
+  function automatic logic [13:0] tone_sample(input real cycles);
+    return 14'($rtoi($floor(TONE_AMPLITUDE * $cos(2.0 * 3.141592653589793 * cycles) + 0.5)));
   endfunction
 
   // output checks, once per cycle at the falling edge
@@ -209,7 +222,8 @@ module tone_channel_tb;
       if (bins_rd_valid === 1'b1) begin
         bins_checked++;
         readback[slot_trace[slot]][slot_addr[slot]] = bins_rd_data;
-        if (bins_rd_data !== slot_new[slot] && !(slot_either[slot] && bins_rd_data === slot_old[slot])) begin
+        if (bins_rd_data !== slot_new[slot] && !(slot_either[slot] && bins_rd_data === slot_old[slot]) &&
+            !slot_record[slot]) begin
           fail($sformatf("bin %0d read %h, expected %h", slot_addr[slot], bins_rd_data, slot_new[slot]));
         end
       end else if (bins_rd_valid !== 1'b0 || !slot_optional[slot]) begin
@@ -329,6 +343,7 @@ module tone_channel_tb;
       slot_old[slot] = bins_mem[offset + count + order[k]];
       slot_either[slot] = 1'b0;
       slot_optional[slot] = 1'b0;
+      slot_record[slot] = (trace_word(trace, 15) & FLAG_RECORD) != 0;
       if (reset_pair != NONE && !again) begin
         // a bin whose samples all came 128 pairs before the reset holds the
         // reset shot's sum, one that the reset cut holds the sum before it,
@@ -498,7 +513,7 @@ module tone_channel_tb;
           word = stim_mem[stim_base + i];
           gap = (flags & FLAG_IGNORE_GAPS) != 0 ? 0 : int'(word[35:33]);
         end else begin
-          if (source != SOURCE_HELD) begin
+          if (source == SOURCE_XORSHIFT) begin
             state ^= state << 13;
             state ^= state >> 17;
             state ^= state << 5;
@@ -509,8 +524,15 @@ module tone_channel_tb;
           word[29] = i >= leak_start && i < leak_start + leak_half;
           word[30] = i >= leak_start + leak_half && i < leak_start + 2 * leak_half;
           word[28] = i == settle;
-          word[27:14] = source == SOURCE_HELD ? state[27:14] : state[31:18];
-          word[13:0] = state[13:0];
+          if (source == SOURCE_TONE) begin
+            word[27:14] = tone_sample(tone_cycles);
+            word[13:0] = tone_sample(tone_cycles + 0.25);
+            tone_cycles += real'(state) / 4294967296.0;
+            tone_cycles -= $floor(tone_cycles);
+          end else begin
+            word[27:14] = source == SOURCE_HELD ? state[27:14] : state[31:18];
+            word[13:0] = state[13:0];
+          end
           gap = 0;
           while (!pattern_pair()) begin
             gap++;
@@ -577,6 +599,71 @@ module tone_channel_tb;
     test_mode = 1'b0;
   endtask
 
+  // Two traces of a tone of equal amplitude on X and Y (a quarter turn apart), one at the NCO frequency
+  // (an eighth of the pair rate) and one 625 kHz above it, 0.8 of the way to the edge of the FIR output
+  // band. Their bins' mean power gives the CIC and FIR response there relative to DC, which must stay
+  // within +-0.1 dB.
+  localparam real DROOP_LOW = 0.9886;
+  localparam real DROOP_HIGH = 1.0116;
+  localparam int DROOP_SHOTS = 4;
+  localparam int DROOP_ACQ_BIN = 8;
+  localparam int DROOP_BINS = 64;
+
+  task automatic run_droop();
+    logic [31:0] steps [2] = '{32'h2000_0000, 32'h2199_999A};
+    logic [31:0] record [TRACE_WORDS];
+    real power [2];
+    real ratio;
+    int shot;
+    int length;
+    length = 64 * (DROOP_ACQ_BIN + DROOP_BINS) + 64;
+    measurements_expected = 1'b0;
+    trace_mem[0] = 2;
+    for (int t = 0; t < 2; t++) begin
+      record = '{default: 32'd0};
+      record[0] = DROOP_SHOTS;
+      record[1] = DROOP_ACQ_BIN;
+      record[2] = DROOP_BINS;
+      record[8] = SOURCE_TONE;
+      record[9] = steps[t];
+
+      // no leak-through window, so no measurement, and the settle sample (40) lies well before the bins
+      record[10] = 8;
+      record[12] = NONE;
+      record[13] = NONE;
+      record[15] = FLAG_BURST | FLAG_RECORD;
+      record[16] = DROOP_BINS;
+      for (int w = 0; w < TRACE_WORDS; w++) trace_mem[1 + t * TRACE_WORDS + w] = record[w];
+      for (int j = 0; j < DROOP_SHOTS; j++) begin
+        shot = t * DROOP_SHOTS + j;
+        for (int w = 0; w < SHOT_WORDS; w++) shot_mem[shot * SHOT_WORDS + w] = 32'd0;
+        shot_mem[shot * SHOT_WORDS + 1] = length;
+        shot_mem[shot * SHOT_WORDS + 2] = 32'h2000_0000;
+        shot_mem[shot * SHOT_WORDS + 4] = (j == 0 ? SHOT_FIRST : 0) | SHOT_DONE;
+        shot_mem[shot * SHOT_WORDS + 7] = length;
+      end
+    end
+
+    for (int t = 0; t < 2; t++) begin
+      tone_cycles = 0.0;
+      run_trace(t, t * DROOP_SHOTS);
+      power[t] = 0.0;
+      for (int k = 0; k < DROOP_BINS; k++) power[t] += real'(readback[t][k]);
+      power[t] /= real'(DROOP_SHOTS * DROOP_BINS);
+    end
+    if (power[0] <= 0.0) begin
+      fail("no power in the bins of the tone at the NCO frequency");
+      return;
+    end
+    ratio = $sqrt(power[1] / power[0]);
+    $display("droop: mean bin power %0.1f at the NCO frequency and %0.1f 625 kHz above it, amplitude ratio %0.4f",
+             power[0], power[1], ratio);
+    if (ratio < DROOP_LOW || ratio > DROOP_HIGH) begin
+      fail($sformatf("amplitude at 0.8 of the FIR output band is %0.4f of that at DC, outside %0.4f to %0.4f", ratio,
+                     DROOP_LOW, DROOP_HIGH));
+    end
+  endtask
+
   initial begin
     int traces;
     int shot_base;
@@ -587,16 +674,18 @@ module tone_channel_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    $readmemh({"tests/cases/tone/", test_name, ".trace.hex"}, trace_mem);
-    $readmemh({"tests/cases/tone/", test_name, ".shot.hex"}, shot_mem);
-    $readmemh({"tests/cases/tone/", test_name, ".bins.hex"}, bins_mem);
-    traces = int'(trace_mem[0]);
-    file_source = 1'b0;
-    for (int t = 0; t < traces; t++) begin
-      file_source |= trace_word(t, 8) == SOURCE_FILE;
-    end
-    if (file_source) begin
-      $readmemh({"tests/cases/tone/", test_name, ".stim.hex"}, stim_mem);
+    if (test_name != "droop") begin
+      $readmemh({"tests/cases/tone/", test_name, ".trace.hex"}, trace_mem);
+      $readmemh({"tests/cases/tone/", test_name, ".shot.hex"}, shot_mem);
+      $readmemh({"tests/cases/tone/", test_name, ".bins.hex"}, bins_mem);
+      traces = int'(trace_mem[0]);
+      file_source = 1'b0;
+      for (int t = 0; t < traces; t++) begin
+        file_source |= trace_word(t, 8) == SOURCE_FILE;
+      end
+      if (file_source) begin
+        $readmemh({"tests/cases/tone/", test_name, ".stim.hex"}, stim_mem);
+      end
     end
 
     // power-on reset, judged once it has acted
@@ -620,10 +709,15 @@ module tone_channel_tb;
       blank_cycle();
     end
 
-    shot_base = 0;
-    for (int t = 0; t < traces; t++) begin
-      run_trace(t, shot_base);
-      shot_base += int'(trace_word(t, 0));
+    if (test_name == "droop") begin
+      run_droop();
+      traces = 2;
+    end else begin
+      shot_base = 0;
+      for (int t = 0; t < traces; t++) begin
+        run_trace(t, shot_base);
+        shot_base += int'(trace_word(t, 0));
+      end
     end
     repeat (20) begin
       blank_cycle();
@@ -635,7 +729,7 @@ module tone_channel_tb;
       $display("pairs on every cycle: drift_valid %0d cycles after the window, bins_done %0d after the last bin",
                drift_latency, done_latency);
     end
-    if (errors == 0 && shots_checked > 0 && bins_checked > 0) begin
+    if (errors == 0 && (shots_checked > 0 || !measurements_expected) && bins_checked > 0) begin
       $display("BENCH PASS");
     end else begin
       $display("%0d errors", errors);
