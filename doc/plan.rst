@@ -212,6 +212,67 @@ the delay lines and the tap selection grow with it.
 One FIR output covers 64 input samples, 640 ns at 100 MS/s, or 64 m of fibre
 counted both ways. 1,024 bins cover 65.5 km.
 
+The lower 80% of the output band runs from 0 to 0.1 of the CIC output rate,
+625 kHz at 100 MS/s. Over it the CIC and the FIR together stay within +-0.1 dB
+of their DC gain (0.9886 to 1.0116) for every accepted ``FIR_TAPS``.
+At 8 taps a tone at 625 kHz from the NCO frequency keeps 0.990 of the
+amplitude of one at the NCO frequency, where the CIC alone gives 0.952.
+
+The taps are a least-squares fit to zero from 0.15 of the CIC output rate
+(937.5 kHz) to half of it, because the decimation by 4 folds that band onto
+the lower 80% of the output band. The pass band is weighted just enough that
+the quantized taps stay within the ripple, and the script refuses a set that
+does not. With so few taps the transition band is too narrow for much alias
+rejection, and the table gives the highest gain of any frequency up to
+50 MHz that folds onto the lower 80% of the band. That gain is at 937.5 kHz.
+At 8 taps it falls to -10.3 dB from 1.5625 MHz (0.25 of the CIC output rate)
+on.
+
+.. list-table:: Taps and response of CIC and FIR together, relative to DC
+   :header-rows: 1
+
+   * - ``FIR_TAPS``
+     - Taps
+     - Gain from 0 to 625 kHz
+     - Highest gain folded onto it (dB)
+   * - 8
+     - -47, -161, 370, 862, 862, 370, -161, -47
+     - 0.9899 to 1.0101
+     - -1.3
+   * - 9
+     - 21, -230, 139, 653, 882, 653, 139, -230, 21
+     - 0.9912 to 1.0102
+     - -1.3
+   * - 10
+     - 54, -225, -5, 435, 765, 765, 435, -5, -225, 54
+     - 0.9892 to 1.0105
+     - -1.6
+   * - 11
+     - 89, -205, -105, 250, 613, 764, 613, 250, -105, -205, 89
+     - 0.9895 to 1.0068
+     - -1.8
+   * - 12
+     - 104, -166, -152, 104, 448, 686, 686, 448, 104, -152, -166, 104
+     - 0.9891 to 1.0046
+     - -2.3
+   * - 13
+     - 108, -115, -169, -8, 291, 573, 688, 573, 291, -8, -169, -115, 108
+     - 0.9894 to 1.0025
+     - -2.9
+   * - 14
+     - 68, -17, -142, -109, 122, 439, 663, 663, 439, 122, -109, -142, -17, 68
+     - 0.9890 to 1.0022
+     - -3.1
+   * - 15
+     - 14, 69, -81, -159, -27, 275, 579, 708, 579, 275, -27, -159, -81, 69, 14
+     - 0.9902 to 1.0019
+     - -2.8
+   * - 16
+     - -11, 94, -31, -151, -105, 130, 441, 657, 657, 441, 130, -105, -151, -31,
+       94, -11
+     - 0.9887 to 1.0015
+     - -3.1
+
 FIR output limit
 ^^^^^^^^^^^^^^^^
 
@@ -219,19 +280,22 @@ FIR output limit
 it, that is when the sum reaches 2^30 or falls below -2^30. While software
 keeps the rule on ``ACQ_BIN`` (Shot and trace timing), no bin is computed from
 a clamped output, whatever the samples, frequency words and timing registers.
+``python3 model/fir_coef.py limit`` prints the figures below for the RTL's
+``FIR_TAPS``.
 
 A mixer output is at most 8,192 x 2,047 / 2^8 = 65,504 in magnitude. A CIC
 output whose three latest decimation groups are 16 pairs long is the mixer
 output convolved with the CIC's impulse response, which is never negative and
 sums to 4,096. Its register then stays within 268,304,384, below 2^29, so it
 does not wrap, and the CIC output is at most 262,016 in magnitude. At 8 taps
-(-97, 142, 404, 575, 575, 404, 142, -97) the taps' magnitudes sum to 2,436. CIC
-outputs at full scale with the taps' signs would give a sum of 2,436 x 262,016
-= 638,270,976. Adjacent CIC outputs share samples, so the true bound is lower.
-The CIC response and the taps make one response of 158 samples, whose
-magnitudes sum to 9,344,608, and the sum is at most 9,344,608 x 65,504 / 2^10
-plus 2,436 for the rounding of the CIC outputs, 597,765,329 (0.557 x 2^30).
-The largest FIR output is then 291,877 against the limit of 524,287.
+(-47, -161, 370, 862, 862, 370, -161, -47) the taps' magnitudes sum to 2,880.
+CIC outputs at full scale with the taps' signs would give a sum of 2,880 x
+262,016 = 754,606,080. Adjacent CIC outputs share samples, so the true bound
+is lower. The CIC response and the taps make one response of 158 samples,
+whose magnitudes sum to 10,534,120, and the sum is at most 10,534,120 x
+65,504 / 2^10 plus 2,880 for the rounding of the CIC outputs, 673,857,368
+(0.628 x 2^30). The largest FIR output is then 329,031 against the limit of
+524,287.
 
 The first decimation group of a shot starts after the last group of the
 samples before it. It is 16 to 31 pairs long when shots follow each other, and
@@ -251,33 +315,35 @@ takes FIR output 0 or 1.
      - Largest magnitude of the sum
    * - 2 and later
      - none
-     - 597,765,329 (0.557 x 2^30)
+     - 673,857,368 (0.628 x 2^30)
    * - 1
-     - 0 to 2, on taps -97, 142 and 404
-     - 643 x 2^19 + 1,793 x 262,016 = 806,911,872 (0.751 x 2^30)
+     - 0 to 2, on taps -47, -161 and 370
+     - 578 x 2^19 + 2,302 x 262,016 = 906,199,296 (0.844 x 2^30)
    * - 0, after a shot of at least 112 pairs
-     - 0 to 2, on taps 575, 404 and 142
-     - 1,121 x 2^19 + 1,315 x 262,016 = 932,277,888 (0.868 x 2^30)
+     - 0 to 2, on taps 862, 370 and -161
+     - 1,393 x 2^19 + 1,487 x 262,016 = 1,119,950,976 (1.043 x 2^30)
    * - 0, after a shorter shot
      - -4 to 2 (output 3 always comes from three 16-pair groups)
-     - 2,339 x 2^19 + 97 x 262,016 = 1,251,725,184 (1.166 x 2^30)
+     - 2,833 x 2^19 + 47 x 262,016 = 1,497,622,656 (1.395 x 2^30)
 
-Only FIR output 0 after a shot of fewer than 112 pairs (7 groups) can reach
-the clamp, and a bin takes it only with ``ACQ_BIN`` at 0. At the top's pins the
-sequencer starts each shot of a trace ``SHOT_LEN`` pairs after the one before.
-With ``BINS`` at 2 or more, a trace whose shots are shorter than 128 pairs
-never ends, because bin 1 never gets its FIR output, and its bins are never
-streamed. The shot ahead of a trace's first shot is the previous trace's last
-one, or a core reset clears the history. From the ADC pins the clamp
-therefore also needs a void that cuts a shot short, or ``BINS`` below 2, in
-addition to ``ACQ_BIN`` at 0, and all of these are outside the rules.
+FIR outputs 1 and later cannot reach the clamp. Output 0 can after a shorter
+shot, as the testbench below shows, and the bound does not rule it out after a
+longer one. The shot ahead of a trace's first shot is the previous trace's last
+one. A core reset clears the CIC filters and keeps the FIR delay lines, so
+output 0 of the first shot after it can also take CIC outputs from before the
+reset, which the last row covers. A bin takes output 0 only with ``ACQ_BIN`` at
+0, which is outside the rules.
 
 The partition testbench reaches the clamp from the partition's pins with
 ``ACQ_BIN`` at 0. After a core reset, restarts every 12 pairs make four groups
-of 48 pairs and a first shot group of 72. The samples of each group set its
-CIC output to 0.98 of full scale, with the sign of its tap on X and the
-opposite sign on Y. The shot's first FIR sums are then 1,227,183,855 on XI and
--1,227,223,029 on YI (1.143 x 2^30), and both lanes clamp.
+of 48 pairs and a first shot group of 72. The samples of each 48-pair group set
+its CIC output to 0.98 of full scale, with the sign of its tap on X and the
+opposite sign on Y. The shot's later groups hold full-scale samples with the
+sign that suits tap -47. The first shot group shares its three CIC outputs with
+them and sets them as near to its taps' signs at full scale as it can, to
+0.54, 0.52 and -0.70 of full scale on X for taps 862, 370 and -161. The shot's
+first FIR sums are then 1,157,800,296 on XI and -1,157,628,149 on YI (1.078 x
+2^30), and both lanes clamp.
 
 Power stage and averager
 ~~~~~~~~~~~~~~~~~~~~~~~~

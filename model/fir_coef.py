@@ -1,17 +1,36 @@
 """Droop-compensating FIR taps for the tone channel's comp_fir.
 
-Running this module writes rtl/tone/comp_fir_coef_pkg.sv, a generated file.
+Running this module writes rtl/tone/comp_fir_coef_pkg.sv, a generated file,
+and prints each tap set with its response. With the argument "limit" it
+prints the figures of the FIR output limit for the RTL's FIR_TAPS instead.
 """
+import functools
 import pathlib
+import sys
+
 import numpy as np
 
 CIC_RATE = 16
 CIC_ORDER = 3
+FIR_RATE = 4
 COEF_BITS = 12
 COEF_ONE = 1 << 11
-PASS_EDGE = 0.10
-STOP_EDGE = 0.16
 TAP_RANGE = range(8, 17)
+
+# band edges as fractions of the CIC output rate
+PASS_EDGE = 0.10
+STOP_EDGE = 0.25 - PASS_EDGE
+RIPPLE_DB = 0.1
+
+PASS_GRID = np.linspace(0.0, PASS_EDGE, 401)
+STOP_GRID = np.linspace(STOP_EDGE, 0.5, 351)
+PASS_WEIGHTS = np.geomspace(1.0, 1e4, 81)
+
+# every frequency up to the input Nyquist rate that the decimation by 4
+# folds onto the pass band
+ALIAS_GRID = np.linspace(0.0, CIC_RATE / 2, 64001)
+ALIAS_GRID = ALIAS_GRID[(ALIAS_GRID >= STOP_EDGE)
+                        & (np.abs(ALIAS_GRID - 0.25 * np.round(ALIAS_GRID / 0.25)) <= PASS_EDGE)]
 
 
 def cic_response(freq):
@@ -24,12 +43,25 @@ def cic_response(freq):
     return np.abs(ratio) ** CIC_ORDER
 
 
-def design(taps):
-    grid_pass = np.linspace(0.0, PASS_EDGE, 200)
-    grid_stop = np.linspace(STOP_EDGE, 0.5, 300)
-    grid = np.concatenate([grid_pass, grid_stop])
-    target = np.concatenate([1.0 / cic_response(grid_pass), np.zeros_like(grid_stop)])
-    weight = np.concatenate([np.ones_like(grid_pass), 0.5 * np.ones_like(grid_stop)])
+def gain(coefs, freq):
+    """Magnitude of CIC x FIR relative to DC."""
+    coefs = np.asarray(coefs, dtype=float)
+    phase = np.exp(-2j * np.pi * np.outer(freq, np.arange(coefs.size)))
+    return cic_response(freq) * np.abs(phase @ coefs) / coefs.sum()
+
+
+def ripple_db(coefs):
+    return float(np.max(np.abs(20 * np.log10(gain(coefs, PASS_GRID)))))
+
+
+def alias_db(coefs):
+    return float(20 * np.log10(np.max(gain(coefs, ALIAS_GRID))))
+
+
+def fit(taps, pass_weight):
+    grid = np.concatenate([PASS_GRID, STOP_GRID])
+    target = np.concatenate([1.0 / cic_response(PASS_GRID), np.zeros_like(STOP_GRID)])
+    weight = np.concatenate([np.full(PASS_GRID.size, pass_weight), np.ones(STOP_GRID.size)])
     centre = (taps - 1) / 2.0
     half = (taps + 1) // 2
     basis = np.zeros((grid.size, half))
@@ -38,9 +70,12 @@ def design(taps):
         factor = 1.0 if offset == 0 else 2.0
         basis[:, column] = factor * np.cos(2 * np.pi * grid * offset)
     solution, *_ = np.linalg.lstsq(basis * weight[:, None], target * weight, rcond=None)
-    full = np.concatenate([solution, solution[: taps // 2][::-1]])
-    scaled = full / full.sum() * COEF_ONE
-    quantized = np.round(scaled).astype(int)
+    return np.concatenate([solution, solution[: taps // 2][::-1]])
+
+
+def quantize(full):
+    taps = full.size
+    quantized = np.round(full / full.sum() * COEF_ONE).astype(int)
     error = COEF_ONE - int(quantized.sum())
     middle = taps // 2
     if taps % 2:
@@ -48,14 +83,34 @@ def design(taps):
     else:
         quantized[middle - 1] += error // 2
         quantized[middle] += error - error // 2
+    return tuple(int(value) for value in quantized)
+
+
+@functools.cache
+def design(taps):
+    # least squares over the stop band, with the pass band weighted just
+    # enough that the quantized taps keep the ripple
+    for pass_weight in PASS_WEIGHTS:
+        coefs = quantize(fit(taps, pass_weight))
+        if ripple_db(coefs) <= RIPPLE_DB:
+            return coefs
+    raise ValueError(f"no {taps}-tap set within {RIPPLE_DB} dB")
+
+
+def check(coefs):
     limit = 1 << (COEF_BITS - 1)
-    assert quantized.min() >= -limit and quantized.max() < limit
-    assert int(quantized.sum()) == COEF_ONE
-    return [int(value) for value in quantized]
+    assert min(coefs) >= -limit and max(coefs) < limit, f"taps outside {COEF_BITS} bits: {coefs}"
+    assert sum(coefs) == COEF_ONE, f"taps do not sum to {COEF_ONE}: {coefs}"
+    assert list(coefs) == list(coefs)[::-1], f"taps not symmetric: {coefs}"
+    ripple = ripple_db(coefs)
+    assert ripple <= RIPPLE_DB, f"CIC x FIR ripple {ripple:.3f} dB over {RIPPLE_DB} dB: {coefs}"
 
 
 def table():
-    return {taps: design(taps) for taps in TAP_RANGE}
+    sets = {taps: design(taps) for taps in TAP_RANGE}
+    for coefs in sets.values():
+        check(coefs)
+    return sets
 
 
 def write_package(path):
@@ -86,8 +141,58 @@ def write_package(path):
     pathlib.Path(path).write_text("\n".join(lines))
 
 
+def print_limit(coefs):
+    coefs = np.asarray(coefs, dtype=np.int64)
+    taps = coefs.size
+    full = 1 << 30
+    mixer = 8192 * 2047 >> 8
+    boxcar = np.ones(CIC_RATE, dtype=np.int64)
+    response = np.convolve(np.convolve(boxcar, boxcar), boxcar)
+    cic_max = mixer * int(response.sum()) >> 10
+    stretched = 1 << 19
+    magnitude = int(np.abs(coefs).sum())
+    print(f"taps {coefs.tolist()}, magnitudes sum to {magnitude:,}")
+    print(f"mixer {mixer:,}, CIC register {mixer * int(response.sum()):,}, CIC output {cic_max:,}")
+    print(f"taps' signs at full scale {magnitude:,} x {cic_max:,} = {magnitude * cic_max:,}")
+
+    # one response from the mixer outputs to the FIR sum
+    combined = np.zeros(response.size + CIC_RATE * (taps - 1), dtype=np.int64)
+    for k, coef in enumerate(coefs):
+        combined[CIC_RATE * k:CIC_RATE * k + response.size] += coef * response
+    combined_sum = int(np.abs(combined).sum())
+    steady = combined_sum * mixer // 1024 + magnitude
+    print(f"combined response {combined.size} samples, magnitudes sum to {combined_sum:,}")
+    print(f"outputs from {-(-(taps - 1) // FIR_RATE)} on: {steady:,} ({steady / full:.3f} x 2^30),"
+          f" largest output {steady >> 11:,}")
+
+    # CIC output j of a shot meets tap 4m + 3 - j, and outputs up to 2 can be stretched
+    rows = [(1, "1", lambda j: j <= 2),
+            (0, f"0, after a shot of at least {CIC_RATE * (taps - 1)} pairs", lambda j: 0 <= j <= 2),
+            (0, "0, after a shorter shot", lambda j: j <= 2)]
+    for m, label, can_stretch in rows:
+        cic = [FIR_RATE * m + 3 - k for k in range(taps)]
+        hit = [k for k in reversed(range(taps)) if can_stretch(cic[k])]
+        on = [int(coefs[k]) for k in hit]
+        wild = int(np.abs(on).sum())
+        tame = magnitude - wild
+        bound = wild * stretched + tame * cic_max
+        print(f"output {label}: stretched CIC outputs {cic[hit[0]]} to {cic[hit[-1]]} on taps {on},"
+              f" {wild:,} x 2^19 + {tame:,} x {cic_max:,} = {bound:,} ({bound / full:.3f} x 2^30)")
+
+    least = 32 + 16 * taps + 48
+    print(f"rule: 64 x ACQ_BIN >= {least}, ACQ_BIN >= {-(-least // 64)}")
+
+
 if __name__ == "__main__":
     root = pathlib.Path(__file__).resolve().parent.parent
-    write_package(root / "rtl" / "tone" / "comp_fir_coef_pkg.sv")
-    for taps, coefs in table().items():
-        print(taps, coefs)
+    if sys.argv[1:] == ["limit"]:
+        sys.path.insert(0, str(root))
+        from model import tone
+        print_limit(design(tone.rtl_fir_taps()))
+    else:
+        write_package(root / "rtl" / "tone" / "comp_fir_coef_pkg.sv")
+        for taps, coefs in table().items():
+            low = gain(coefs, PASS_GRID).min()
+            high = gain(coefs, PASS_GRID).max()
+            print(f"{taps} {list(coefs)} pass band {low:.4f} to {high:.4f},"
+                  f" ripple {ripple_db(coefs):.3f} dB, alias {alias_db(coefs):.1f} dB")

@@ -5,154 +5,154 @@ package comp_fir_coef_pkg;
     case (taps)
       8: begin
         case (index)
-          0: return -12'sd97;
-          1: return 12'sd142;
-          2: return 12'sd404;
-          3: return 12'sd575;
-          4: return 12'sd575;
-          5: return 12'sd404;
-          6: return 12'sd142;
-          7: return -12'sd97;
+          0: return -12'sd47;
+          1: return -12'sd161;
+          2: return 12'sd370;
+          3: return 12'sd862;
+          4: return 12'sd862;
+          5: return 12'sd370;
+          6: return -12'sd161;
+          7: return -12'sd47;
           default: return 12'sd0;
         endcase
       end
       9: begin
         case (index)
-          0: return -12'sd139;
-          1: return 12'sd40;
-          2: return 12'sd296;
-          3: return 12'sd522;
-          4: return 12'sd610;
-          5: return 12'sd522;
-          6: return 12'sd296;
-          7: return 12'sd40;
-          8: return -12'sd139;
+          0: return 12'sd21;
+          1: return -12'sd230;
+          2: return 12'sd139;
+          3: return 12'sd653;
+          4: return 12'sd882;
+          5: return 12'sd653;
+          6: return 12'sd139;
+          7: return -12'sd230;
+          8: return 12'sd21;
           default: return 12'sd0;
         endcase
       end
       10: begin
         case (index)
-          0: return -12'sd143;
-          1: return -12'sd34;
-          2: return 12'sd183;
-          3: return 12'sd428;
-          4: return 12'sd590;
-          5: return 12'sd590;
-          6: return 12'sd428;
-          7: return 12'sd183;
-          8: return -12'sd34;
-          9: return -12'sd143;
+          0: return 12'sd54;
+          1: return -12'sd225;
+          2: return -12'sd5;
+          3: return 12'sd435;
+          4: return 12'sd765;
+          5: return 12'sd765;
+          6: return 12'sd435;
+          7: return -12'sd5;
+          8: return -12'sd225;
+          9: return 12'sd54;
           default: return 12'sd0;
         endcase
       end
       11: begin
         case (index)
-          0: return -12'sd126;
-          1: return -12'sd79;
-          2: return 12'sd84;
-          3: return 12'sd318;
-          4: return 12'sd524;
-          5: return 12'sd606;
-          6: return 12'sd524;
-          7: return 12'sd318;
-          8: return 12'sd84;
-          9: return -12'sd79;
-          10: return -12'sd126;
+          0: return 12'sd89;
+          1: return -12'sd205;
+          2: return -12'sd105;
+          3: return 12'sd250;
+          4: return 12'sd613;
+          5: return 12'sd764;
+          6: return 12'sd613;
+          7: return 12'sd250;
+          8: return -12'sd105;
+          9: return -12'sd205;
+          10: return 12'sd89;
           default: return 12'sd0;
         endcase
       end
       12: begin
         case (index)
-          0: return -12'sd97;
-          1: return -12'sd101;
-          2: return 12'sd5;
-          3: return 12'sd207;
-          4: return 12'sd432;
-          5: return 12'sd578;
-          6: return 12'sd578;
-          7: return 12'sd432;
-          8: return 12'sd207;
-          9: return 12'sd5;
-          10: return -12'sd101;
-          11: return -12'sd97;
+          0: return 12'sd104;
+          1: return -12'sd166;
+          2: return -12'sd152;
+          3: return 12'sd104;
+          4: return 12'sd448;
+          5: return 12'sd686;
+          6: return 12'sd686;
+          7: return 12'sd448;
+          8: return 12'sd104;
+          9: return -12'sd152;
+          10: return -12'sd166;
+          11: return 12'sd104;
           default: return 12'sd0;
         endcase
       end
       13: begin
         case (index)
-          0: return -12'sd62;
-          1: return -12'sd106;
-          2: return -12'sd55;
-          3: return 12'sd105;
-          4: return 12'sd326;
-          5: return 12'sd519;
-          6: return 12'sd594;
-          7: return 12'sd519;
-          8: return 12'sd326;
-          9: return 12'sd105;
-          10: return -12'sd55;
-          11: return -12'sd106;
-          12: return -12'sd62;
+          0: return 12'sd108;
+          1: return -12'sd115;
+          2: return -12'sd169;
+          3: return -12'sd8;
+          4: return 12'sd291;
+          5: return 12'sd573;
+          6: return 12'sd688;
+          7: return 12'sd573;
+          8: return 12'sd291;
+          9: return -12'sd8;
+          10: return -12'sd169;
+          11: return -12'sd115;
+          12: return 12'sd108;
           default: return 12'sd0;
         endcase
       end
       14: begin
         case (index)
-          0: return -12'sd22;
-          1: return -12'sd93;
-          2: return -12'sd94;
-          3: return 12'sd13;
-          4: return 12'sd213;
-          5: return 12'sd432;
-          6: return 12'sd575;
-          7: return 12'sd575;
-          8: return 12'sd432;
-          9: return 12'sd213;
-          10: return 12'sd13;
-          11: return -12'sd94;
-          12: return -12'sd93;
-          13: return -12'sd22;
+          0: return 12'sd68;
+          1: return -12'sd17;
+          2: return -12'sd142;
+          3: return -12'sd109;
+          4: return 12'sd122;
+          5: return 12'sd439;
+          6: return 12'sd663;
+          7: return 12'sd663;
+          8: return 12'sd439;
+          9: return 12'sd122;
+          10: return -12'sd109;
+          11: return -12'sd142;
+          12: return -12'sd17;
+          13: return 12'sd68;
           default: return 12'sd0;
         endcase
       end
       15: begin
         case (index)
-          0: return 12'sd18;
-          1: return -12'sd65;
-          2: return -12'sd110;
-          3: return -12'sd60;
-          4: return 12'sd99;
-          5: return 12'sd323;
-          6: return 12'sd519;
-          7: return 12'sd600;
-          8: return 12'sd519;
-          9: return 12'sd323;
-          10: return 12'sd99;
-          11: return -12'sd60;
-          12: return -12'sd110;
-          13: return -12'sd65;
-          14: return 12'sd18;
+          0: return 12'sd14;
+          1: return 12'sd69;
+          2: return -12'sd81;
+          3: return -12'sd159;
+          4: return -12'sd27;
+          5: return 12'sd275;
+          6: return 12'sd579;
+          7: return 12'sd708;
+          8: return 12'sd579;
+          9: return 12'sd275;
+          10: return -12'sd27;
+          11: return -12'sd159;
+          12: return -12'sd81;
+          13: return 12'sd69;
+          14: return 12'sd14;
           default: return 12'sd0;
         endcase
       end
       16: begin
         case (index)
-          0: return 12'sd45;
-          1: return -12'sd29;
-          2: return -12'sd99;
-          3: return -12'sd103;
-          4: return 12'sd3;
-          5: return 12'sd204;
-          6: return 12'sd428;
-          7: return 12'sd575;
-          8: return 12'sd575;
-          9: return 12'sd428;
-          10: return 12'sd204;
-          11: return 12'sd3;
-          12: return -12'sd103;
-          13: return -12'sd99;
-          14: return -12'sd29;
-          15: return 12'sd45;
+          0: return -12'sd11;
+          1: return 12'sd94;
+          2: return -12'sd31;
+          3: return -12'sd151;
+          4: return -12'sd105;
+          5: return 12'sd130;
+          6: return 12'sd441;
+          7: return 12'sd657;
+          8: return 12'sd657;
+          9: return 12'sd441;
+          10: return 12'sd130;
+          11: return -12'sd105;
+          12: return -12'sd151;
+          13: return -12'sd31;
+          14: return 12'sd94;
+          15: return -12'sd11;
           default: return 12'sd0;
         endcase
       end
