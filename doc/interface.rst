@@ -42,7 +42,10 @@ Top-level ports
      - 1
      - core_clk
      - west
-     - high for the first ``PULSE_LEN`` samples of every shot
+     - high for the first ``PULSE_LEN`` samples of every shot. After a
+       trace's last shot it falls ``PULSE_LEN`` samples after the shot's
+       first pair or at the shot's end, whichever comes first, also while
+       the trace is read out.
    * - ``probe_tone_index``
      - out
      - 8
@@ -651,8 +654,11 @@ what holds for either order.
        after the void, and a readout completes unchanged.
      - ``reset_adc/void_states``, ``reset_adc/irq_clear_race``
    * - void as the last shot's bins complete
-     - The order is free. The trace either restarts or is streamed with only
-       ``SHOT_VOID`` set, and no voided shot reaches a streamed bin.
+     - A void that reaches the sequencer before the last shot's bins are
+       done in all four partitions restarts the trace, which runs the
+       restarted shot and then streams it. A later void leaves the trace to
+       be streamed with only ``SHOT_VOID`` set. No voided shot reaches a
+       streamed bin, and the restarted shot writes no bin during the readout.
      - ``reset_adc/adc_void_in_shot``, ``reset_adc/void_states``
    * - access cut by ``reg_rst_n``
      - A write lands whole or not at all. ``reg_ack`` stays low during the

@@ -397,7 +397,8 @@ pair that carries ``shot_start``:
      - ``shot_start``; ``probe_trigger`` rises and ``probe_tone_index`` shows
        the step; the NCO phase and the decimation phase restart
    * - 0 to ``PULSE_LEN - 1``
-     - ``probe_trigger`` high
+     - ``probe_trigger`` high, up to the shot's last sample on the last shot
+       of a trace
    * - ``LEAK_START`` to ``LEAK_START + 2 * LEAK_HALF - 1``
      - leak-through window
    * - ``LEAK_START + 2 * LEAK_HALF + 32``
@@ -414,12 +415,18 @@ after the settle point, and ``SHOT_LEN >= 64 * (ACQ_BIN + BINS) + 64``.
 start of each trace, so writes during a trace take effect with the next one.
 
 The sequencer starts a trace when ``RUN`` is 1, the previous trace has been
-read out completely (its final word accepted on the stream) and no void is
-pending. Before the first shot it reads the plan words of the first step, and
-at the start of every shot it reads those of the next step, so a shot's plan
-words are the ones in the SRAM when that read happens. When the last shot's
-bins are done in all four partitions, ``trace_readout`` streams the trace, and
-the next trace waits until its final word is accepted. Clearing ``RUN`` lets
+read out completely (its final word accepted on the stream), ``probe_trigger``
+is low and no void is pending. The last shot's pulse is counted on the pairs
+that follow its start even after the trace has gone on to its readout, so a
+pulse longer than the bins ends on time and the next trace's first shot gets
+a rising edge. Before the first shot it reads the plan words of the first
+step, and at the start of every shot it reads those of the next step, so a
+shot's plan words are the ones in the SRAM when that read happens. When the
+last shot's bins are done in all four partitions, ``trace_readout`` streams
+the trace, and the next trace waits until its final word is accepted. A
+partition's ``bins_done`` counts only once the sequencer has passed the last
+shot's final bin sample, because the pulses of a voided attempt can arrive
+after its restarted shot has begun. Clearing ``RUN`` lets
 the trace in progress finish.
 
 A void restarts the trace in progress from its first shot, which overwrites

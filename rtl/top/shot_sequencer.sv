@@ -78,6 +78,7 @@ module shot_sequencer (
   logic [17:0] settle_at;
   logic [23:0] shot_last;
   logic [14:0] shots_last;
+  logic [18:0] bins_last;
 
   // shot progress
   logic [23:0] sample;
@@ -89,13 +90,16 @@ module shot_sequencer (
   logic        first_next;
   logic [1:0]  phase;
   logic        probe_state;
+  logic        shot_over;
   logic        last_shot_started;
+  logic        last_bins_passed;
   logic [3:0]  done_mask;
   logic [3:0]  bins_done_q;
   logic        read_done;
   logic        freq_clk;
 
   logic        consume;
+  logic        pulse_tail;
   logic        sample_last;
   logic        shot_final;
   logic [1:0]  phase_now;
@@ -106,11 +110,15 @@ module shot_sequencer (
   logic [7:0]  fetch_step_next;
   logic [8:0]  fetch_cycle_next;
 
-  assign begin_trace = state == IDLE && run && adc_active && !void_event;
+  assign begin_trace = state == IDLE && run && adc_active && !void_event && !probe_state;
   assign restart     = state == RUNNING && void_event;
 
   // the current pair's flags, from the sample index
   assign consume     = pair_valid & in_shot;
+
+  // The last shot's pulse can outlast the sequencer's count of the shot, which
+  // stops when its bins are done, so its remaining pairs are counted here.
+  assign pulse_tail  = pair_valid & !in_shot & probe_state;
   assign sample_last = sample == shot_last;
   assign shot_final  = shot == shots_last;
 
@@ -133,11 +141,15 @@ module shot_sequencer (
   assign step   = fetch_step;
 
   always_comb begin
-    if (!consume) begin
-      probe = probe_state;
-    end else if (at_start) begin
-      probe = 1'b1;
-    end else if (sample == 24'(pulse_len_c)) begin
+    if (consume) begin
+      if (at_start) begin
+        probe = 1'b1;
+      end else if (sample == 24'(pulse_len_c)) begin
+        probe = 1'b0;
+      end else begin
+        probe = probe_state;
+      end
+    end else if (pulse_tail && (shot_over || sample == 24'(pulse_len_c))) begin
       probe = 1'b0;
     end else begin
       probe = probe_state;
@@ -193,6 +205,7 @@ module shot_sequencer (
       settle_at  <= 18'(leak_start_c) + 18'({leak_half_c, 1'b0}) + 18'd32;
       shot_last  <= shot_len_c - 24'd1;
       shots_last <= shots_c - 15'd1;
+      bins_last  <= {13'(cfg_acq_bin) + 13'(cfg_bins), 6'd0} - 19'd1;
     end
   end
 
@@ -254,7 +267,9 @@ module shot_sequencer (
       first_next        <= 1'b0;
       phase             <= '0;
       probe_state       <= 1'b0;
+      shot_over         <= 1'b0;
       last_shot_started <= 1'b0;
+      last_bins_passed  <= 1'b0;
       done_mask         <= '0;
       bins_done_q       <= '0;
       readout_start     <= 1'b0;
@@ -268,8 +283,17 @@ module shot_sequencer (
       void_restart  <= restart;
       probe_state   <= probe;
 
-      if (last_shot_started) begin
+      // A restarted last shot starts while the voided attempt's bins_done pulses
+      // may still be on their way, so only pulses after its own last bin count.
+      if (last_bins_passed) begin
         done_mask <= done_mask | bins_done_q;
+      end
+
+      if (pulse_tail) begin
+        sample <= sample + 24'd1;
+        if (sample_last) begin
+          shot_over <= 1'b1;
+        end
       end
 
       if (consume) begin
@@ -278,7 +302,8 @@ module shot_sequencer (
           sample <= '0;
           phase  <= '0;
           if (shot_final) begin
-            in_shot <= 1'b0;
+            in_shot   <= 1'b0;
+            shot_over <= 1'b1;
           end else begin
             at_start <= 1'b1;
             shot     <= shot + 15'd1;
@@ -294,6 +319,9 @@ module shot_sequencer (
             done_mask         <= '0;
           end
         end
+        if (last_shot_started && sample == 24'(bins_last)) begin
+          last_bins_passed <= 1'b1;
+        end
       end
 
       case (state)
@@ -308,6 +336,7 @@ module shot_sequencer (
           if (prep_count == 2'd2) begin
             state      <= ARMED;
             restarting <= 1'b0;
+            shot_over  <= 1'b0;
             sample     <= '0;
             shot       <= '0;
             phase      <= '0;
@@ -330,10 +359,12 @@ module shot_sequencer (
             at_start          <= 1'b0;
             probe_state       <= 1'b0;
             last_shot_started <= 1'b0;
-          end else if (last_shot_started && done_mask == 4'hf) begin
+            last_bins_passed  <= 1'b0;
+          end else if (last_bins_passed && done_mask == 4'hf) begin
             state             <= READOUT;
             in_shot           <= 1'b0;
             last_shot_started <= 1'b0;
+            last_bins_passed  <= 1'b0;
             readout_start     <= 1'b1;
           end
         end
