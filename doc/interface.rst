@@ -153,14 +153,17 @@ Register port
 The port is a four-phase handshake in the reg_clk domain. The CPU raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the
 block raises ``reg_ack`` (with ``reg_rdata`` for a read), the CPU drops
-``reg_req``, and the block drops ``reg_ack``. The CPU keeps its outputs stable
+``reg_req``, and the block drops ``reg_ack`` at the first ``reg_clk`` rise at
+which ``reg_req`` is low. The CPU keeps its outputs stable
 from ``reg_req``'s rise until it sees ``reg_ack``, and raises ``reg_req``
 again only after ``reg_ack`` has fallen. An access to a reg-domain register is
 acknowledged within 3 ``reg_clk`` cycles. An access to a core-domain register
 or to the sweep plan crosses into the core domain and back, and is acknowledged
 within 6 ``reg_clk`` plus 6 ``core_clk`` cycles while the core domain is out
 of reset. A read of an unmapped address returns 0, and a write to one or to a
-read-only register is acknowledged and ignored.
+read-only register is acknowledged and ignored. An unmapped address from 0x0100
+to 0x01FF is acknowledged as a core-domain access, any other as a reg-domain
+access.
 
 After ``reg_rst_n`` rises the port takes no request before the fifth
 ``reg_clk`` rise. Two rises release its reset synchronizer, and two more clear
@@ -174,7 +177,9 @@ An access to the core domain crosses a two-flop synchronizer each way. Its
 steps fall on the clock rises below, counted from the ``reg_clk`` rise at
 which the port takes the request, which is the first rise at which ``reg_req``
 is high once the previous access has ended. The sequencer reads the plan at
-the ``core_clk`` rise at which ``probe_trigger`` rises.
+the ``core_clk`` rise at which ``probe_trigger`` rises. It also reads the first
+step once as a trace starts or restarts, before the first pair of its shot 0,
+at a rise that shows at no port.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +281,13 @@ Addresses are word addresses. Fields not listed read 0 and ignore writes.
      - W1C
      - 0
      - [0] ``TRACE_DONE``, [1] ``SHOT_VOID``, [2] ``ADC_CLK_MISSING``,
-       [3] ``PAIRS_LOST``
+       [3] ``PAIRS_LOST``. ``TRACE_DONE`` is set within 2 ``core_clk`` and 4
+       ``reg_clk`` cycles of the final word's move, ``SHOT_VOID`` within 6
+       ``core_clk`` and 4 ``reg_clk`` cycles of the fall of ``adc_rst_n`` or
+       the lost pair's ``adc_clk`` rise that causes the void,
+       ``ADC_CLK_MISSING`` as given under ADC settings and status, and
+       ``PAIRS_LOST`` at the acknowledge of the transfer that returns the
+       grown count.
    * - 0x0002
      - ``IRQ_ENABLE``
      - reg
@@ -312,7 +323,9 @@ Addresses are word addresses. Fields not listed read 0 and ignore writes.
      - reg
      - RO
      - 0
-     - [23:0] X DC estimate at the last transfer, sign-extended to 32 bits
+     - [23:0] X DC estimate, sign-extended to 32 bits, as held at the
+       ``adc_clk`` rise at which the adc domain takes the last transfer's DC
+       shift
    * - 0x0015
      - ``ADC_DC_Y``
      - reg
@@ -337,8 +350,10 @@ Addresses are word addresses. Fields not listed read 0 and ignore writes.
      - core
      - RO
      - 0
-     - [0] ``BUSY`` (a trace is running), [1] ``READOUT`` (a trace is being
-       streamed)
+     - [0] ``BUSY``, [1] ``READOUT``. ``BUSY`` is 1 from a trace's start,
+       while it waits for its first pair too, until its last shot's bins are
+       done in all four partitions, and ``READOUT`` from then until its final
+       word is accepted.
    * - 0x0102
      - ``SHOT_LEN``
      - core
@@ -406,7 +421,7 @@ Addresses are word addresses. Fields not listed read 0 and ignore writes.
      - WO
      -
      - writing 1 to [0] clears the integrators, corrections and
-       ``DRIFT_LATENCY``
+       ``DRIFT_LATENCY``. Reads 0.
    * - 0x0110 to 0x0113
      - ``DRIFT_CORR0`` to ``DRIFT_CORR3``
      - core
@@ -457,8 +472,15 @@ and acknowledged there, so an access never waits for ``adc_clk``. A write sets
 to the adc domain in one four-phase transfer, and the adc domain returns its DC
 estimates and lost-pair count with the acknowledge. The reg domain clears
 ``SETTINGS_PENDING`` when a transfer that began after the last write is
-acknowledged. Status is also refreshed by a transfer started every 256
-``reg_clk`` cycles while nothing is pending. ``ADC_DC_X``, ``ADC_DC_Y`` and
+acknowledged. With ``adc_clk`` running, the acknowledge rises at the fourth
+``adc_clk`` rise after the request and is seen at the third ``reg_clk`` rise
+after that. It falls at the third ``adc_clk`` rise after the request falls and
+is seen at the third ``reg_clk`` rise after that, and the next transfer can
+start at the following ``reg_clk`` rise, so ``SETTINGS_PENDING`` clears within
+two transfers of the last write. A status refresh is due every 256 ``reg_clk``
+cycles, counted from the reg reset, and its transfer starts once none is in
+flight and the adc domain is out of reset. A transfer started for a write or a
+resend serves a refresh that is due. ``ADC_DC_X``, ``ADC_DC_Y`` and
 ``PAIRS_LOST`` take the returned words together at each acknowledge. A
 transfer that returns a lost-pair count other than 0 and other than
 ``PAIRS_LOST`` sets ``IRQ_STATUS.PAIRS_LOST``, which in operation means that
@@ -472,7 +494,10 @@ when the awaited edge of the acknowledge arrives, its rise in the request
 phase or its fall in the release phase. The transfer waits, so settings
 written while the clock is missing take effect when it returns.
 
-``ADC_IN_RESET`` shows the ADC reset as seen from the reg domain. After an ADC
+``ADC_IN_RESET`` shows the adc domain's reset through two ``reg_clk`` flops.
+The adc domain enters reset as ``adc_rst_n`` falls and leaves it at the second
+``adc_clk`` rise after ``adc_rst_n`` rises, so after an ADC reset the bit stays
+1 while ``adc_clk`` is stopped or has not yet run. After an ADC
 reset ends, or after a reg reset, the settings are sent again, so the adc
 domain always converges to the reg domain's copies. Neither this resend nor
 the ADC reset sets ``SETTINGS_PENDING``, so the bit reads 0 while the adc
@@ -679,8 +704,9 @@ what holds for either order.
        ``SETTINGS_PENDING`` and ``ADC_CLK_MISSING`` end at 0.
      - ``reset_sweep/adc_cut``, ``reset_sweep/reg_cut_settings``
    * - event on its way to ``IRQ_STATUS`` when ``reg_rst_n`` asserts
-     - The order is free. The event is flagged after the reset or dropped,
-       and an event flagged before the reset is cleared by it. The reset
+     - The order is free. The event, and any event that arises while
+       ``reg_rst_n`` is asserted, is flagged after the reset or dropped, and
+       an event flagged before the reset is cleared by it. The reset
        raises no event of its own, except ``PAIRS_LOST`` when the adc
        domain's lost-pair count is not zero, as given under ADC settings and
        status.
@@ -715,7 +741,12 @@ Partition ports
 ---------------
 
 Every ``tone_channel`` output is driven by a flop and every input lands on a
-flop. All ports are timed against ``core_clk``, or ``scan_clk`` in shift.
+flop. All ports are timed against ``core_clk``, or ``scan_clk`` in shift. A
+latency of N cycles counts from the cycle in which an input is presented to the
+cycle in which the output shows the result. Bin data requested in cycle k are
+presented in cycle k + 3, and ``drift_valid`` pulses with the new
+``drift_meas`` in cycle k + 8 when the first pair past the window is presented
+in cycle k.
 
 .. list-table::
    :header-rows: 1
@@ -796,7 +827,11 @@ flop. All ports are timed against ``core_clk``, or ``scan_clk`` in shift.
    * - ``bins_done``
      - out
      - 1
-     - one-cycle pulse after the last bin of a shot is written
+     - one-cycle pulse after the last bin of a shot is written, 37 +
+       ceil(``FIR_TAPS`` / 2) cycles after the pair that completes that bin
+       (sample ``64 * (ACQ_BIN + BINS) - 1``), 41 at the 8 taps in use. The
+       cycles are 6 to the CIC filter, 11 in it, ceil(``FIR_TAPS`` / 2) + 4
+       in the FIR filter, 9 in the power stage and 7 in the averager.
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each

@@ -129,7 +129,10 @@ reset, the first pair written is the sample on the pins at the third
 ``adc_clk`` rise after ``adc_rst_n`` rises (when the release lies at least
 1 ns from a rise), and every later rise writes the next sample. A pair that
 meets a full FIFO is dropped and counted as lost. With the core clock running
-at 136 MHz the FIFO never fills in normal operation.
+at 136 MHz the FIFO never fills in normal operation. ``core_clk`` may run slower
+than rated, as in test. Below the ``adc_clk`` rate the FIFO fills, and each
+dropped pair voids the trace in progress, as the interface specification gives
+under Contention.
 
 Sample broadcast and shot flags
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,27 +150,29 @@ NCO
 
 The NCO holds a 32-bit phase ``phi`` and a 32-bit frequency word ``F``. ``F``
 is the planned word of the shot's step (``shot_freq``) plus the tone's drift
-correction (``drift_corr``), modulo 2^32, and is registered. Sample n of a shot
-(n counted from 0 at the pair that carries ``shot_start``) is mixed with the
-phase:
+correction (``drift_corr``), modulo 2^32, and the frequency register loads it in
+every cycle. Sample n of a shot (n counted from 0 at the pair that carries
+``shot_start``) is mixed with the phase:
 
 * ``phi[0] = 0``, and ``phi[n] = phi[n-1] + F`` for later samples;
 * at the settle sample S (the pair that carries ``shot_settle``),
   ``phi[S] = 0`` again, and ``phi[n] = phi[n-1] + F'`` after it.
 
-``F`` is the planned word of the shot with the correction that was in force
-when the shot started. ``F'`` is the same planned word with the correction
-computed from this shot's leak-through. The frequency register takes a new
-correction in the cycle after it arrives, and the settle sample comes 32
-samples after the window, so the correction has always arrived by then. With
-a pair in every cycle, ``drift_meas`` loads its output register 8 cycles after
-the first pair past the window enters the partition, the loop takes at most
-21 cycles (four tones together, 23 allowed) and the NCO restart reads the
-frequency register 2 cycles after the settle pair enters, which leaves 5
-cycles to spare (3 at the loop's limit of 23). Pairs
-between its arrival and the settle sample reach no bin and no measurement.
-Before the first shot of a trace, while no shot runs, the NCO advances by ``F``
-on every pair that reaches the partition.
+``F'`` is the word with the correction computed from this shot's leak-through.
+A correction acts from the cycle after it reaches the partition's input
+register, and the settle sample comes 32 samples after the window, so this one
+has always arrived by then. With a pair in every cycle, ``drift_meas`` loads its
+output register 8 cycles after the first pair past the window enters the
+partition, the loop takes at most 21 cycles (four tones together, 23 allowed)
+and the NCO restart reads the frequency register 2 cycles after the settle pair
+enters, which leaves 5 cycles to spare (3 at the loop's limit of 23). Pairs
+between the correction's arrival and the settle sample reach no bin and no
+measurement. A correction that changes at another point of a shot changes ``F``
+or ``F'`` from the cycle after its arrival, inside the bins too. This happens
+after a ``DRIFT_CLEAR``, and when the measurement of a voided attempt's last
+window arrives after the restarted shot 0 has begun. Before the first shot of a
+trace, while no shot runs, the NCO advances by ``F`` on every pair that reaches
+the partition.
 
 The phase index ``p = phi[31:22]`` gives quadrant ``q = p[9:8]`` and position
 ``i = p[7:0]``. The table holds ``T[i] = round(2047 * sin(pi/2 * (i + 0.5) /
@@ -424,7 +429,9 @@ the trace in progress finish.
 
 A void restarts the trace in progress from its first shot, which overwrites
 the bins instead of adding to them, so no voided shot leaves power in any bin.
-A void is caused by a reset of the ADC side of the FIFO and by a lost pair.
+A void is caused by a lost pair and by a reset of the ADC side of the FIFO that
+begins while both of its sides are out of reset, so the power-up reset raises
+none.
 It sets ``SHOT_VOID`` and counts in ``VOID_COUNT``. The pairs read during the
 three cycles in which the sequencer restarts reach no partition, so a
 leak-through window that the void cuts short ends on the restarted shot's
@@ -451,7 +458,8 @@ follows.
    * - ``core_rst_n``
      - sequencer, tracker, readout, core registers (to their defaults), FIFO
        read side, partitions, the core half of ``reg_block``
-     - SRAM contents, FIFO words, crossing data registers
+     - SRAM contents, the partitions' FIR delay lines, FIFO words, crossing
+       data registers
      - 8 ``core_clk`` cycles
    * - ``adc_rst_n``
      - capture, DC estimates, FIFO write side, the adc half of ``reg_block``
@@ -472,7 +480,11 @@ domain's reset asserts. Every core-domain flop therefore changes only on a
 clock edge, and no SRAM pin moves inside its setup and hold window. The
 partitions take this reset on their ``core_rst_n`` pin and pass it through a
 two-flop pipeline of their own, whose first stage blocks their SRAM enables.
-The core domain's reset needs a running ``core_clk``. ``test_mode`` bypasses
+At power-up ``core_clk`` must run while ``core_rst_n`` and ``reg_rst_n`` are
+asserted for their minimum lengths, because the core domain and the core side
+of the event crossing are reset only on a ``core_clk`` edge. Until then the
+core side's acknowledge can stand high and hold off every register access, and
+``IRQ_STATUS`` can show events, which software clears. ``test_mode`` bypasses
 every synchronizer and pipeline, so that the tester holds the resets directly.
 
 A reset of either side of the ADC FIFO holds both sides' pointers in reset until
