@@ -229,8 +229,9 @@ section Verification), and the interface specification (sections Register
 port and Accesses cut by a reset) gives the outcome of an access that a reset
 cuts. ``adc_rst_n`` and ``reg_rst_n`` are asserted
 asynchronously and released through two flops of their own domain, and
-``core_rst_n`` is synchronized to ``core_clk`` before it acts, so the core
-domain's reset needs a running ``core_clk``. The constraints bound each reset
+``core_rst_n`` is synchronized to ``core_clk`` before it acts. At power-up
+``core_clk`` must therefore run while ``core_rst_n`` and ``reg_rst_n`` are
+asserted for their minimum lengths (specification, section Resets). The constraints bound each reset
 pin by its domain's period after the input delay, with no hold check.
 
 Scan
