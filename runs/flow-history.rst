@@ -41,3 +41,10 @@ that decided it; runs.rst has the run table.
 * Since release 1.2, the top's build reads the same bounded views as its
   sign-off, and the sweep plan's read registers are placed under their SRAM's
   output pins (2026-12-28-top-13.rst).
+* Since commit 8a3ad10, the top's routed repair counts only the registers
+  that the tree clocks for its later-clock ceiling, and buffers nets of up to
+  four loads over 100 fF on failing paths at their driver. Since commit
+  bc3729b, it gives SRAM inputs whose hold a later SRAM clock would take under
+  the margin hold cells of their own, and one delay cell on each leaf net of
+  the tree whose registers are clocked earlier than the skew window
+  (2026-12-28-top-13.rst).
