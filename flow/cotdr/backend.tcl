@@ -43,9 +43,13 @@ set setup_hotspots {}
 # With the retimed drift tracker the band holds 38,000 cells. At the partition's
 # adjustments (0.5, 0.4, 0.1) global routing did not clear its overflow under the
 # east plan SRAM in over 300 extra iterations, and at 0.4 and 0.3 it still
-# overflowed; at these it routed without overflow in 25 s, with Metal2 at 41% and
-# Metal3 at 48% of their capacity (run top-3).
-set grt_layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.05 Metal5 0.05}
+# overflowed; at 0.3 and 0.25 it routed without overflow in 25 s (run top-3). With the
+# sequencer of commit b8a6c29 and the partition of the new FIR taps, those left 74
+# overflows of one track each, in a column across the band at x 1,008 um where the
+# ADC, FIFO and plan word nets cross to the east, and the clock of the register
+# reads detoured round it. 0.25 and 0.15 route without overflow, with Metal3 at 47%
+# of its capacity (run signoff-clean-15).
+set grt_layer_adjustments {Metal2 0.25 Metal3 0.15 Metal4 0.05 Metal5 0.05}
 # timing repair on the global routes, before the antenna diodes
 set grt_repair 1
 set grt_setup_margin 0.1
