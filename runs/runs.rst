@@ -504,6 +504,26 @@ the placed standard-cell area.
      - n/a
      - n/a
      - n/a
+   * - signoff-clean-15
+     - c5d0dbc
+     - tone_channel
+     - sign-off, SIGNOFF PASS
+     - +0.041 / 0
+     - +0.024
+     - 0
+     - 0
+     - 31,780
+     - 523,752
+   * - signoff-clean-15
+     - c5d0dbc
+     - cotdr
+     - global route, stopped with overflow
+     - +0.200 / 0 (clock tree)
+     - +0.070 (clock tree)
+     - 74
+     - n/a
+     - n/a
+     - n/a
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -647,6 +667,9 @@ Records
   repair's buffering of long nets of a few loads.
 * flow-history.rst: how the top's flow came to be, from the README of
   release 1.2.
+* 2026-12-30-signoff-clean-15.rst: the first run with the sequencer that
+  counts the probe pulse past the bins and the new FIR taps; the partition
+  signed off, the top's global route overflowed in one column of the band.
 
 RTL freeze
 ----------
