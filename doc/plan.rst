@@ -129,7 +129,10 @@ reset, the first pair written is the sample on the pins at the third
 ``adc_clk`` rise after ``adc_rst_n`` rises (when the release lies at least
 1 ns from a rise), and every later rise writes the next sample. A pair that
 meets a full FIFO is dropped and counted as lost. With the core clock running
-at 136 MHz the FIFO never fills in normal operation.
+at 136 MHz the FIFO never fills in normal operation. ``core_clk`` may run slower
+than rated, as in test. Below the ``adc_clk`` rate the FIFO fills, and each
+dropped pair voids the trace in progress, as the interface specification gives
+under Contention.
 
 Sample broadcast and shot flags
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,27 +150,29 @@ NCO
 
 The NCO holds a 32-bit phase ``phi`` and a 32-bit frequency word ``F``. ``F``
 is the planned word of the shot's step (``shot_freq``) plus the tone's drift
-correction (``drift_corr``), modulo 2^32, and is registered. Sample n of a shot
-(n counted from 0 at the pair that carries ``shot_start``) is mixed with the
-phase:
+correction (``drift_corr``), modulo 2^32, and the frequency register loads it in
+every cycle. Sample n of a shot (n counted from 0 at the pair that carries
+``shot_start``) is mixed with the phase:
 
 * ``phi[0] = 0``, and ``phi[n] = phi[n-1] + F`` for later samples;
 * at the settle sample S (the pair that carries ``shot_settle``),
   ``phi[S] = 0`` again, and ``phi[n] = phi[n-1] + F'`` after it.
 
-``F`` is the planned word of the shot with the correction that was in force
-when the shot started. ``F'`` is the same planned word with the correction
-computed from this shot's leak-through. The frequency register takes a new
-correction in the cycle after it arrives, and the settle sample comes 32
-samples after the window, so the correction has always arrived by then. With
-a pair in every cycle, ``drift_meas`` loads its output register 8 cycles after
-the first pair past the window enters the partition, the loop takes at most
-21 cycles (four tones together, 23 allowed) and the NCO restart reads the
-frequency register 2 cycles after the settle pair enters, which leaves 5
-cycles to spare (3 at the loop's limit of 23). Pairs
-between its arrival and the settle sample reach no bin and no measurement.
-Before the first shot of a trace, while no shot runs, the NCO advances by ``F``
-on every pair that reaches the partition.
+``F'`` is the word with the correction computed from this shot's leak-through.
+A correction acts from the cycle after it reaches the partition's input
+register, and the settle sample comes 32 samples after the window, so this one
+has always arrived by then. With a pair in every cycle, ``drift_meas`` loads its
+output register 8 cycles after the first pair past the window enters the
+partition, the loop takes at most 21 cycles (four tones together, 23 allowed)
+and the NCO restart reads the frequency register 2 cycles after the settle pair
+enters, which leaves 5 cycles to spare (3 at the loop's limit of 23). Pairs
+between the correction's arrival and the settle sample reach no bin and no
+measurement. A correction that changes at another point of a shot changes ``F``
+or ``F'`` from the cycle after its arrival, inside the bins too. This happens
+after a ``DRIFT_CLEAR``, and when the measurement of a voided attempt's last
+window arrives after the restarted shot 0 has begun. Before the first shot of a
+trace, while no shot runs, the NCO advances by ``F`` on every pair that reaches
+the partition.
 
 The phase index ``p = phi[31:22]`` gives quadrant ``q = p[9:8]`` and position
 ``i = p[7:0]``. The table holds ``T[i] = round(2047 * sin(pi/2 * (i + 0.5) /
@@ -463,7 +468,8 @@ pair that carries ``shot_start``:
      - ``shot_start``; ``probe_trigger`` rises and ``probe_tone_index`` shows
        the step; the NCO phase and the decimation phase restart
    * - 0 to ``PULSE_LEN - 1``
-     - ``probe_trigger`` high
+     - ``probe_trigger`` high, up to the shot's last sample on the last shot
+       of a trace
    * - ``LEAK_START`` to ``LEAK_START + 2 * LEAK_HALF - 1``
      - leak-through window
    * - ``LEAK_START + 2 * LEAK_HALF + 32``
@@ -480,17 +486,25 @@ after the settle point, and ``SHOT_LEN >= 64 * (ACQ_BIN + BINS) + 64``.
 start of each trace, so writes during a trace take effect with the next one.
 
 The sequencer starts a trace when ``RUN`` is 1, the previous trace has been
-read out completely (its final word accepted on the stream) and no void is
-pending. Before the first shot it reads the plan words of the first step, and
-at the start of every shot it reads those of the next step, so a shot's plan
-words are the ones in the SRAM when that read happens. When the last shot's
-bins are done in all four partitions, ``trace_readout`` streams the trace, and
-the next trace waits until its final word is accepted. Clearing ``RUN`` lets
+read out completely (its final word accepted on the stream), ``probe_trigger``
+is low and no void is pending. The last shot's pulse is counted on the pairs
+that follow its start even after the trace has gone on to its readout, so a
+pulse longer than the bins ends on time and the next trace's first shot gets
+a rising edge. Before the first shot it reads the plan words of the first
+step, and at the start of every shot it reads those of the next step, so a
+shot's plan words are the ones in the SRAM when that read happens. When the
+last shot's bins are done in all four partitions, ``trace_readout`` streams
+the trace, and the next trace waits until its final word is accepted. A
+partition's ``bins_done`` counts only once the sequencer has passed the last
+shot's final bin sample, because the pulses of a voided attempt can arrive
+after its restarted shot has begun. Clearing ``RUN`` lets
 the trace in progress finish.
 
 A void restarts the trace in progress from its first shot, which overwrites
 the bins instead of adding to them, so no voided shot leaves power in any bin.
-A void is caused by a reset of the ADC side of the FIFO and by a lost pair.
+A void is caused by a lost pair and by a reset of the ADC side of the FIFO that
+begins while both of its sides are out of reset, so the power-up reset raises
+none.
 It sets ``SHOT_VOID`` and counts in ``VOID_COUNT``. The pairs read during the
 three cycles in which the sequencer restarts reach no partition, so a
 leak-through window that the void cuts short ends on the restarted shot's
@@ -517,7 +531,8 @@ follows.
    * - ``core_rst_n``
      - sequencer, tracker, readout, core registers (to their defaults), FIFO
        read side, partitions, the core half of ``reg_block``
-     - SRAM contents, FIFO words, crossing data registers
+     - SRAM contents, the partitions' FIR delay lines, FIFO words, crossing
+       data registers
      - 8 ``core_clk`` cycles
    * - ``adc_rst_n``
      - capture, DC estimates, FIFO write side, the adc half of ``reg_block``
@@ -538,7 +553,11 @@ domain's reset asserts. Every core-domain flop therefore changes only on a
 clock edge, and no SRAM pin moves inside its setup and hold window. The
 partitions take this reset on their ``core_rst_n`` pin and pass it through a
 two-flop pipeline of their own, whose first stage blocks their SRAM enables.
-The core domain's reset needs a running ``core_clk``. ``test_mode`` bypasses
+At power-up ``core_clk`` must run while ``core_rst_n`` and ``reg_rst_n`` are
+asserted for their minimum lengths, because the core domain and the core side
+of the event crossing are reset only on a ``core_clk`` edge. Until then the
+core side's acknowledge can stand high and hold off every register access, and
+``IRQ_STATUS`` can show events, which software clears. ``test_mode`` bypasses
 every synchronizer and pipeline, so that the tester holds the resets directly.
 
 A reset of either side of the ADC FIFO holds both sides' pointers in reset until
