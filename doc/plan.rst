@@ -859,6 +859,10 @@ stale and none lost.
    * - ``adc_rst_n`` alone in mid-traffic
      - ``reset_adc/adc_void_in_shot``, ``reset_adc/void_states``,
        ``reset_sweep/fifo_resets``
+   * - ``adc_rst_n`` as a one-shot trace's last bin completes
+     - ``reset_sweep/void_last_bin`` (15 points from 14 samples before to 40
+       after the last bin's final sample, five of them with ``trace_ready``
+       held low for 6 us)
    * - ``reg_rst_n`` alone in mid-traffic
      - ``reset_reg/reg_mid_shot``
    * - access in the first cycle after ``core_rst_n`` ends
