@@ -1,5 +1,5 @@
 signoff-clean-15: the new sequencer and FIR taps, stopped at the top's global route
-==================================================================================
+===================================================================================
 
 ``make signoff THREADS=8 THREADS_cotdr=7`` in a clean clone of c5d0dbc, the
 first commit with the sequencer of b8a6c29 (the probe pulse counted past the
