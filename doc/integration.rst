@@ -6,8 +6,12 @@ timing. They state the clock insertion that the chip top must balance, the
 timing that the block needs at its pins, and the ADC capture margins per lane.
 The function, ports and timing rules are those of the Uxbridge-COTDR
 specification and its interface specification. The figures are measured on the
-routed top and partition of run signoff-clean-12, in which both levels are
-signed off, flat across the hierarchy.
+routed top and partition of run signoff-clean-12 (release 1.2), in which both
+levels are signed off, flat across the hierarchy. That layout holds the RTL
+before the sequencer's probe-pulse and ``bins_done`` changes and the present
+FIR taps. The present RTL's partition is signed off (run signoff-clean-16),
+but its top has no routed layout that signs off yet, so these figures are not
+yet measured on it.
 
 Pins
 ----
@@ -445,8 +449,11 @@ layout's own timing:
 Still open
 ----------
 
-* The top testbench does not reach the FIR output clamp, which no ADC input
-  within the programming rules can reach; the partition testbench reaches it.
+* The top of the present RTL is not signed off. Its routed repair leaves
+  more routing violations than the flow allows (run signoff-clean-16), and
+  the hand-off views and the figures here are still those of release 1.2.
+* The top testbench does not reach the FIR output clamp, which no bin takes
+  within the programming rules; the partition testbench reaches it.
 * Design review DR22 (a void at the cycle after a leak-through window's last
   sample) is not covered at the ports.
 

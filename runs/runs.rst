@@ -524,6 +524,26 @@ the placed standard-cell area.
      - n/a
      - n/a
      - n/a
+   * - signoff-clean-16
+     - 8f571bf
+     - tone_channel
+     - sign-off, SIGNOFF PASS
+     - +0.041 / 0
+     - +0.024
+     - 0
+     - 0
+     - 31,780
+     - 523,752
+   * - signoff-clean-16
+     - 8f571bf
+     - cotdr
+     - routed repair, stopped with routing violations
+     - +0.151 / 0 (repair's estimate)
+     - +0.035 (repair's estimate)
+     - 0
+     - 386
+     - n/a
+     - n/a
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -595,6 +615,13 @@ build of 8a3ad10, whose first routed repair (attempt 1) ended at -0.261 ns.
 Attempt 3, the routed repair of bc3729b on the same routed database, ended at
 +0.037 ns setup (slow) and +0.010 ns hold (fast), with the core_clk skew over
 every sink at 0.790 ns (2026-12-28-top-13.rst).
+signoff-clean-15 and signoff-clean-16 are ``make signoff`` at 8 threads (7 at
+the top) on the RTL with the sequencer's probe-pulse and ``bins_done`` changes
+and the present FIR taps. Both signed the partition off. The top of
+signoff-clean-15 stopped at global route with 74 overflows, and that of
+signoff-clean-16, with the global-route adjustments lowered, in its routed
+repair with more routing violations than the flow allows
+(2026-12-30-signoff-clean-15.rst, 2026-12-30-signoff-clean-16.rst).
 
 Records
 -------
@@ -667,6 +694,9 @@ Records
   repair's buffering of long nets of a few loads.
 * flow-history.rst: how the top's flow came to be, from the README of
   release 1.2.
+* 2026-12-30-signoff-clean-16.rst: the same with the top's global route
+  cleared; the top's routed repair put delay cells on 1,957 register clocks
+  behind a late gated subtree, and its reroute kept too many violations.
 * 2026-12-30-signoff-clean-15.rst: the first run with the sequencer that
   counts the probe pulse past the bins and the new FIR taps; the partition
   signed off, the top's global route overflowed in one column of the band.
