@@ -13,6 +13,10 @@ set cts_apply_ndr none
 # A leaf with a clock pin over this slew at the slow corner gets a buffer beside its
 # sinks, for the 150 ps limit at the typical corner
 set far_leaf_slew 0.15
+# A clock gate whose registers span more than this (half the perimeter of their box, um)
+# and arrive after every other core clock sink takes its clock from further up its
+# branch (flow/cotdr/clock_balance.tcl, late clock gates)
+set late_gate_span 1000.0
 # The plan SRAMs' read data is registered before it meets other logic, so they are
 # clocked with their neighbours.
 set sram_clock_advance 0

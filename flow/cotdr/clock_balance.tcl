@@ -124,6 +124,175 @@ foreach net [$block getNets] {
 puts "far clock gates: $far_gates buffers"
 estimate_parasitics -placement
 
+# late clock gates
+# A clock gate hangs on a leaf of the top's tree like a register, and the tree below it
+# adds to that leaf's latency, the more the further apart its registers lie. On
+# signoff-clean-16 the sequencer's plan frequency words, 128 registers from x 393 to
+# 2,513 um along the band, sat five buffers and a far-leaf buffer below their gate and
+# arrived at 3.721 to 4.046 ns at the slow corner once the tree was built and
+# repaired, against at most 3.535 ns for the top's ungated registers and 3.371 ns
+# inside the partitions. The block's skew limit then set a floor 0.5 ns higher for
+# every other sink, and the routed repair put delay cells on 1,957 register clocks to
+# meet it (runs/2026-12-30-signoff-clean-16.rst).
+# A gate whose registers span more than late_gate_span um (half the perimeter of their
+# box) and whose latest register arrives after the latest of every other core clock
+# sink at the slow corner takes its clock from further up its own branch, through a
+# buffer of its own beside it: from the first net up the branch, at most up to the
+# top's root, at which its latest register comes no later than those others while its
+# earliest stays within the skew limit less eco_skew_margin of them. A gate that no
+# such net serves is left where the tree put it.
+proc mean_clock_arrival_at {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set times {}
+  foreach min_max {min max} {
+    set arrival ""
+    set paths [$vertex path_iterator rise $min_max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] ne "func_slow"} continue
+      if {$arrival eq "" || ($min_max eq "max" ? [$path arrival] > $arrival : [$path arrival] < $arrival)} {
+        set arrival [$path arrival]
+      }
+    }
+    $paths finish
+    if {$arrival eq ""} { utl::error FLW 421 "no slow clock arrival at $pin_name" }
+    lappend times [sta::time_sta_ui $arrival]
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+proc clock_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} { return $sinks }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm X] getNet]]
+    } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $sinks
+}
+proc sink_span {pins} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+    lappend xs [expr {double($x) / $dbu}]
+    lappend ys [expr {double($y) / $dbu}]
+  }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+proc arrival_range {pins} {
+  set times [lmap pin $pins { mean_clock_arrival_at $pin }]
+  list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+sta::worst_slack_cmd max
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spread_gates {}
+set gated_pins {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]} continue
+  set pins [clock_sinks [[$inst findITerm GCLK] getNet]]
+  if {![llength $pins]} continue
+  set span [sink_span $pins]
+  if {$span <= $late_gate_span} continue
+  dict set spread_gates [$inst getName] $pins
+  lappend gated_pins {*}$pins
+}
+set latency_file [open build/tone_channel/tone_channel_latency_slow.txt]
+lassign [string trim [read $latency_file]] partition_latency partition_earliest partition_latest
+close $latency_file
+set others_latest -1e9
+foreach pin [get_pins u_tone*/core_clk] {
+  set others_latest [expr {max($others_latest, [mean_clock_arrival_at [get_full_name $pin]] + $partition_latest)}]
+}
+foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+  set name [get_full_name $pin]
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] && ![string match */A_CLK $name]} continue
+  if {$name in $gated_pins} continue
+  set others_latest [expr {max($others_latest, [mean_clock_arrival_at $name])}]
+}
+set late_floor [expr {$others_latest - $eco_skew_limit + $eco_skew_margin}]
+utl::info FLW 546 [format "late clock gates: other core clock sinks up to %.3f ns, %d gates over %.0f um" \
+  $others_latest [dict size $spread_gates] $late_gate_span]
+set late_gates 0
+dict for {gate_name pins} $spread_gates {
+  sta::worst_slack_cmd max
+  lassign [arrival_range $pins] low high
+  if {$high <= $others_latest} {
+    utl::info FLW 547 [format "%s: %d registers over %.0f um at %.3f to %.3f ns, left" $gate_name \
+      [llength $pins] [sink_span $pins] $low $high]
+    continue
+  }
+  set gate [$block findInst $gate_name]
+  set clock_iterm [$gate findITerm CLK]
+  set first_net [$clock_iterm getNet]
+  # the nets up the gate's branch, to the top's root
+  set candidates {}
+  set net $first_net
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} break
+    if {[$driver getName] eq "clktop_root"} break
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} break
+    if {[llength [$net getITerms]] - 1 < $cts_cluster_size} { lappend candidates $net }
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clkgate_tap_$late_gates]
+  $tap setLocation $gate_x $gate_y
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block clkgate_tap_${late_gates}_out]
+  $tap_net setSigType CLOCK
+  $clock_iterm disconnect
+  $clock_iterm connect $tap_net
+  [$tap findITerm X] connect $tap_net
+  set best ""
+  foreach net $candidates {
+    set input [$tap findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    lassign [arrival_range $pins] new_low new_high
+    if {$new_low < $late_floor} break
+    if {$new_high <= $others_latest} {
+      set best $net
+      break
+    }
+  }
+  [$tap findITerm A] disconnect
+  if {$best eq ""} {
+    [$tap findITerm X] disconnect
+    $clock_iterm disconnect
+    $clock_iterm connect $first_net
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net
+    estimate_parasitics -placement
+    utl::info FLW 548 [format "%s: %d registers over %.0f um at %.3f to %.3f ns, no net up its branch brings them within %.3f to %.3f ns" \
+      $gate_name [llength $pins] [sink_span $pins] $low $high $late_floor $others_latest]
+    continue
+  }
+  set net $best
+  [$tap findITerm A] connect $net
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  lassign [arrival_range $pins] new_low new_high
+  utl::info FLW 549 [format "%s: %d registers over %.0f um from %.3f to %.3f ns to %.3f to %.3f ns, clocked from %s" \
+    $gate_name [llength $pins] [sink_span $pins] $low $high $new_low $new_high [$net getName]]
+  incr late_gates
+}
+utl::info FLW 550 "$late_gates clock gates clocked from further up their branch"
+
 # partition balance
 # A partition's registers see its pin arrival plus the mean latency inside it, from its
 # slow view. Delay cells go ahead of the top's own tree root until the top's registers
@@ -143,9 +312,6 @@ proc clock_arrival {pin_name} {
   return [sta::time_sta_ui $arrival]
 }
 
-set latency_file [open build/tone_channel/tone_channel_latency_slow.txt]
-lassign [string trim [read $latency_file]] partition_latency partition_earliest partition_latest
-close $latency_file
 set partition_arrivals [lmap pin [get_pins u_tone*/core_clk] {
   expr {[clock_arrival [get_full_name $pin]] + $partition_latency}
 }]
@@ -180,27 +346,9 @@ while {1} {
 # 32c141c and both made things worse: delay cells ahead of early leaves took 200 cells
 # and widened the top's range to 2.708 to 3.824 ns, and moving each late gate one
 # buffer up its branch clocked some CORDIC stages 0.8 ns before the stage ahead of
-# them (setup -4.66 ns after repair). Neither is applied.
-proc mean_clock_arrival_at {pin_name} {
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set times {}
-  foreach min_max {min max} {
-    set arrival ""
-    set paths [$vertex path_iterator rise $min_max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[lindex [$path tag] 1] ne "func_slow"} continue
-      if {$arrival eq "" || ($min_max eq "max" ? [$path arrival] > $arrival : [$path arrival] < $arrival)} {
-        set arrival [$path arrival]
-      }
-    }
-    $paths finish
-    if {$arrival eq ""} { utl::error FLW 421 "no slow clock arrival at $pin_name" }
-    lappend times [sta::time_sta_ui $arrival]
-  }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
-}
-
+# them (setup -4.66 ns after repair). Only the gates of registers spread far apart
+# are moved, and only as far as the latest of the other sinks (late clock gates
+# above); the routed repair lifts the earliest registers (flow/eco.tcl).
 # sinks of the top's own tree by the cell that drives them
 proc leaf_groups {net} {
   set groups {}
@@ -257,23 +405,6 @@ puts [format "skew window: partitions %.3f to %.3f ns, top %.3f to %.3f ns" \
 # rest of adc_clk, while their port budgets count from the domain's mean arrival. Delay
 # cells go ahead of the capture driver until the capture flops meet the mean of the
 # rest of the domain at the slow corner.
-proc clock_sinks {net} {
-  set sinks {}
-  if {$net eq "NULL"} { return $sinks }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
-      lappend sinks {*}[clock_sinks [[$inst findITerm X] getNet]]
-    } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
-      lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
-    } else {
-      lappend sinks [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
-    }
-  }
-  return $sinks
-}
 proc mean_arrival {pins} {
   set arrivals [lmap pin $pins { clock_arrival $pin }]
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
