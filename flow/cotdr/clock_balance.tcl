@@ -137,10 +137,16 @@ estimate_parasitics -placement
 # A gate whose registers span more than late_gate_span um (half the perimeter of their
 # box) and whose latest register arrives after the latest of every other core clock
 # sink at the slow corner takes its clock from further up its own branch, through a
-# buffer of its own beside it: from the first net up the branch, at most up to the
-# top's root, at which its latest register comes no later than those others while its
-# earliest stays within the skew limit less eco_skew_margin of them. A gate that no
-# such net serves is left where the tree put it.
+# buffer of its own placed at the driver of the net that it taps, so that the long
+# wire to the gate is a net of two pins, which the placement estimate gives about as
+# the global route does. The buffer taps the first net up the branch, at most up to
+# the top's root, at which the gate's latest register comes no later than those
+# others, its earliest stays within the skew limit less eco_skew_margin of them, and
+# the gate's clock pin is within far_leaf_slew. A gate that no such net serves is left
+# where the tree put it. A first form of this step placed the buffer beside the gate:
+# the tapped net's estimate then counted the long wire at 0.99 ns where the global
+# route found 0.37 ns, and a CORDIC stage's gate tapped from the root came 0.6 ns
+# early (setup -0.567 ns at global route on the stage-to-stage paths).
 proc mean_clock_arrival_at {pin_name} {
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set times {}
@@ -247,17 +253,20 @@ dict for {gate_name pins} $spread_gates {
     if {$net eq "NULL"} break
     if {[llength [$net getITerms]] - 1 < $cts_cluster_size} { lappend candidates $net }
   }
-  lassign [$gate getLocation] gate_x gate_y
   set tap [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clkgate_tap_$late_gates]
-  $tap setLocation $gate_x $gate_y
   $tap setPlacementStatus PLACED
   set tap_net [odb::dbNet_create $block clkgate_tap_${late_gates}_out]
   $tap_net setSigType CLOCK
   $clock_iterm disconnect
   $clock_iterm connect $tap_net
   [$tap findITerm X] connect $tap_net
+  set clock_pin [iterm_pin $clock_iterm]
   set best ""
   foreach net $candidates {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] tap_x tap_y }
+    }
+    $tap setLocation $tap_x $tap_y
     set input [$tap findITerm A]
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect $net
@@ -265,7 +274,7 @@ dict for {gate_name pins} $spread_gates {
     sta::worst_slack_cmd max
     lassign [arrival_range $pins] new_low new_high
     if {$new_low < $late_floor} break
-    if {$new_high <= $others_latest} {
+    if {$new_high <= $others_latest && [get_property $clock_pin slew_max] <= $far_leaf_slew} {
       set best $net
       break
     }
@@ -278,8 +287,8 @@ dict for {gate_name pins} $spread_gates {
     odb::dbInst_destroy $tap
     odb::dbNet_destroy $tap_net
     estimate_parasitics -placement
-    utl::info FLW 548 [format "%s: %d registers over %.0f um at %.3f to %.3f ns, no net up its branch brings them within %.3f to %.3f ns" \
-      $gate_name [llength $pins] [sink_span $pins] $low $high $late_floor $others_latest]
+    utl::info FLW 548 [format "%s: %d registers over %.0f um at %.3f to %.3f ns, no net up its branch brings them within %.3f to %.3f ns with its clock pin within %.3f ns of slew" \
+      $gate_name [llength $pins] [sink_span $pins] $low $high $late_floor $others_latest $far_leaf_slew]
     continue
   }
   set net $best
