@@ -592,10 +592,11 @@ what holds for either order.
    * - ``CTRL`` write of ``RUN`` as the sequencer returns to idle after the
        final word of a trace is accepted
      - The sequencer is idle from the ``core_clk`` rise after the one at
-       which the final word moves. Another trace starts if ``RUN`` is 1 after
-       that rise, so a write of ``RUN`` at 0 that takes effect at a later
-       rise (see Register port) lets one more trace run whole and be
-       streamed, and no other follows.
+       which the final word moves. Another trace starts at the first rise
+       after that at which ``RUN`` is 1 and ``probe_trigger`` is low. A write
+       of ``RUN`` at 0 that takes effect at a later rise than that start (see
+       Register port) lets one more trace run whole and be streamed, and no
+       other follows. One that takes effect earlier starts none.
      - ``collisions/run_at_idle``
    * - ``DRIFT_CLEAR`` while corrections are computed
      - The clear wins over every correction computed before it. Measurements
