@@ -9,9 +9,9 @@ specification and its interface specification. The figures are measured on the
 routed top and partition of run signoff-clean-12 (release 1.2), in which both
 levels are signed off, flat across the hierarchy. That layout holds the RTL
 before the sequencer's probe-pulse and ``bins_done`` changes and the present
-FIR taps. The present RTL's partition is signed off (run signoff-clean-16),
-but its top has no routed layout that signs off yet, so these figures are not
-yet measured on it.
+FIR taps. The present RTL's partition is signed off (run signoff-clean-18),
+but its top is not: that run's top missed setup, clock-pin slew and data slew
+at sign-off, so these figures are not measured on the present RTL.
 
 Pins
 ----
@@ -449,9 +449,11 @@ layout's own timing:
 Still open
 ----------
 
-* The top of the present RTL is not signed off. Its routed repair leaves
-  more routing violations than the flow allows (run signoff-clean-16), and
-  the hand-off views and the figures here are still those of release 1.2.
+* The top of the present RTL is not signed off. On run signoff-clean-18 its
+  sign-off failed on setup (-0.951 ns at the slow corner), clock-pin and
+  data slew, and one register whose next state differs from the RTL by the
+  sign-off's proof (signoff/pending), and the hand-off views and the figures
+  here are still those of release 1.2.
 * The top testbench does not reach the FIR output clamp, which no bin takes
   within the programming rules; the partition testbench reaches it.
 * Design review DR22 (a void at the cycle after a leak-through window's last

@@ -48,3 +48,7 @@ that decided it; runs.rst has the run table.
   the margin hold cells of their own, and one delay cell on each leaf net of
   the tree whose registers are clocked earlier than the skew window
   (2026-12-28-top-13.rst).
+* Since commit 1e009a7, the top's clock tree gives a clock gate whose
+  registers lie over 1,000 um apart and arrive after every other core_clk
+  sink its clock from further up its branch, through a buffer at the driver
+  of the net that it taps (2026-12-30-signoff-clean-18.rst).

@@ -544,6 +544,26 @@ the placed standard-cell area.
      - 386
      - n/a
      - n/a
+   * - signoff-clean-18
+     - 1e009a7
+     - tone_channel
+     - sign-off, SIGNOFF PASS
+     - +0.041 / 0
+     - +0.024
+     - 0
+     - 0
+     - 31,780
+     - 523,752
+   * - signoff-clean-18
+     - 1e009a7
+     - cotdr
+     - sign-off, SIGNOFF FAIL
+     - -0.951 / -9.496
+     - +0.041
+     - 0
+     - 0
+     - 40,851
+     - 639,612
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -622,6 +642,13 @@ signoff-clean-15 stopped at global route with 74 overflows, and that of
 signoff-clean-16, with the global-route adjustments lowered, in its routed
 repair with more routing violations than the flow allows
 (2026-12-30-signoff-clean-15.rst, 2026-12-30-signoff-clean-16.rst).
+signoff-clean-18 is ``make signoff`` at the same thread counts at 1e009a7,
+whose top's clock tree clocks the two late plan frequency gates from further
+up their branch. Its top was routed and repaired with 56 delay cells on 368
+register clocks, and its sign-off failed on setup, clock-pin slew, data slew
+and one register's next state against the RTL
+(2026-12-30-signoff-clean-18.rst). signoff-clean-17, at 93d3436, was stopped
+in the partition's routing and has no row.
 
 Records
 -------
@@ -694,8 +721,12 @@ Records
   repair's buffering of long nets of a few loads.
 * flow-history.rst: how the top's flow came to be, from the README of
   release 1.2.
-* 2026-12-30-signoff-clean-16.rst: the same with the top's global route
-  cleared; the top's routed repair put delay cells on 1,957 register clocks
+* 2026-12-30-signoff-clean-18.rst: the late plan frequency gates clocked
+  from further up the tree (trials w17 and w17b); the top routed with 748
+  cells changed by its repair, and its sign-off failed on setup, slew and one
+  register.
+* 2026-12-30-signoff-clean-16.rst: signoff-clean-15's run with the top's
+  global route cleared; the top's routed repair put delay cells on 1,957 register clocks
   behind a late gated subtree, and its reroute kept too many violations.
 * 2026-12-30-signoff-clean-15.rst: the first run with the sequencer that
   counts the probe pulse past the bins and the new FIR taps; the partition
