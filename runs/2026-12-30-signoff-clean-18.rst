@@ -105,17 +105,41 @@ skew over the block 0.792 ns at the slow corner (latest sink plan_freq[35],
 What was read
 -------------
 
-* Setup. The worst paths run from the plan address registers through the
-  register block's read multiplexer to ``core_rdata`` (the path delay group,
-  7.352 ns), and from the core reset synchronizer to the register block's
-  clock gates. Their data paths pass buffers of the placement's repair
-  (``sg13g2_buf_1`` and ``_2``) that drive 100 to 200 fF with 0.5 to 1.0 ns of
-  slew, and on core_rdata[22] two hold delay cells of 0.65 to 0.69 ns each
-  that the clock-tree stage added. The extracted capacitance of those nets is
-  within 7% of the extraction ahead of the routed repair. That repair read
-  -0.756 ns on core_rdata[22] at its start and +0.165 ns for the whole top
-  on its own estimate at its end; the extraction after its reroute gave
-  -0.951 ns. Where its estimate parted from the extraction was not traced.
+* Setup. The worst paths run from the plan address registers (``reg_clk``)
+  through the register block's read multiplexer to ``core_rdata``
+  (``core_clk``), under the crossing's maximum delay of 7.352 ns, and from the
+  core reset synchronizer to the register block's clock gates. The same
+  database and endpoint were timed three ways with the flow's own timing
+  setup (an OpenROAD session on the build folder, not a project script):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Database, parasitics
+       - worst setup (ns)
+       - core_rdata[22] (ns)
+     * - 6_1_grt, global-route estimate
+       - +0.092
+       - +0.443
+     * - 6_2_route, extraction at the slow scale
+       - -1.445
+       - -0.965
+     * - 7_final, extraction at the slow scale
+       - -0.951
+       - -0.951
+
+  On core_rdata[22] the global-route estimate gave the plan address
+  register's output net 129 fF and the next buffer's 145 fF, where the
+  extraction gives 186 and 182 fF. The path's nets are driven by placement
+  repair buffers of drive 1 and 2 with 0.5 to 0.9 ns of slew at the slow
+  corner, so their delay follows the capacitance closely, and the path also
+  carries two hold delay cells of 0.65 to 0.69 ns, already in the
+  global-routed database. The crossing has no hold check, so they were added
+  for other paths through the same gates; which ones was not traced. The routed repair's log gives this endpoint at -0.756 ns on
+  its own estimate at its start and -0.147 ns at the end of its sizing, while
+  its summary line after placement reads +0.165 ns for the whole top; the
+  extraction after its reroute gives -0.951 ns. Why that summary line reads
+  positive was not traced.
 * Clock-pin slew. The pin named is one of three registers 250 um apart behind
   ``eco_early_2916686``, an ``sg13g2_buf_1`` that the routed repair put ahead
   of them as a register clock delay cell. The repair chooses that cell by
@@ -124,9 +148,17 @@ What was read
   slew on their enable; the drivers were not looked at.
 * The register ``u_shot_sequencer.last_bins_passed``, added to the RTL for the
   void of a one-shot trace, is found by the sign-off's proof to take another
-  next state in the final netlist than in the RTL. The gate-level simulation
-  and the benches passed on the same netlist. The synthesized netlist was not
-  compared with the RTL apart from the sign-off.
+  next state in the final netlist than in the RTL. Its next state compares
+  ``sample`` with ``bins_last``, which the RTL loads at a trace's preparation
+  as ``{ACQ_BIN + BINS, 6'd0} - 1``, so that its six low bits are always
+  ones once loaded. In the synthesized netlist (build/cotdr/1_synth.v) the
+  comparison takes those six bits as constant ones: ``bins_last[1]`` to
+  ``[5]`` have no flop, and the flop of ``bins_last[0]`` feeds only its own
+  load. The two agree in every state in which ``bins_last`` has been loaded,
+  and by reading the RTL it is loaded before ``consume`` can first be 1 after
+  a reset; from a start state with other low bits they differ. This was read
+  from the netlist and the RTL and not proved. The gate-level simulation and
+  the benches passed on the same netlist.
 
 The figures of this run are in runs/signoff.csv (``signoff run --record``).
 
