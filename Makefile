@@ -88,12 +88,12 @@ run_stage = $(2) LEVEL=$(1) $(OPENROAD) $(3) > build/$(1)/logs/$(4).log 2>&1 || 
 
 # Rounds of timing repair on the routed database, each on parasitics extracted from
 # the round before: the databases of the rounds before the last, which writes
-# 6_3_eco. The top repairs in one round. Its second and third rounds (for detours
-# after the first round's reroute on run top-3, and a read path left 0.19 ns short on
-# the trial of run top-10) ended below their start and were thrown away on
-# signoff-clean-9, trial Y and signoff-clean-10 (runs/2026-12-28-views.rst).
+# 6_3_eco. The top repairs in two. Its second and third rounds of signoff-clean-9,
+# trial Y and signoff-clean-10 (runs/2026-12-28-views.rst) repaired on estimates as
+# the first does and ended below their start; the second round now repairs on the
+# extraction alone (flow/cotdr/backend.tcl, routed repair).
 eco_rounds_tone_channel :=
-eco_rounds_cotdr :=
+eco_rounds_cotdr := 6_3_eco_1
 
 # Sessions of the global-route stage. A level that repairs there (grt_repair in its
 # backend settings) takes two, the first with buffering.

@@ -41,7 +41,19 @@ set cts_slew_margin 20
 set cts_setup_margin 0.2
 set cts_hold_margin 0.08
 set cts_remove_chains 1
-set setup_hotspots {}
+# The register block's read and clock-gate paths, the sequencer's derived thresholds
+# and the plan frequency gates lie along long nets across the band, whose routed
+# capacitance on signoff-clean-18 was up to 2.5 times the global-route estimate (in
+# the routed database of that run, the global-route estimate read core_rdata[22] at
+# +0.088 ns and the extraction at -0.965 ns; the placement estimate read the
+# g_write[9] clock gate at +0.919 ns and sign-off at -0.643 ns). Their capture pins are
+# repaired after the tree against 1.2 ns of setup uncertainty in place of the clock's
+# 0.221 ns (flow/cts_repair.tcl). The register block's reads from the register clock
+# domain are bounded by a path delay, which takes no clock uncertainty, and are left to
+# the routed repair's second round (below).
+set setup_hotspots {func {{u_reg_block.core_rdata*/CLK u_reg_block.u_core_registers.g_write*u_icg/CLK
+  *u_freq_gate.u_icg/CLK u_shot_sequencer.shot_last*/CLK u_shot_sequencer.bins_last_hi*/CLK
+  u_shot_sequencer.settle_at*/CLK u_shot_sequencer.leak_*/CLK u_trace_readout.last_bin*/CLK} 1.2}}
 
 # global route
 # With the retimed drift tracker the band holds 38,000 cells. At the partition's
@@ -104,12 +116,26 @@ set eco_clock_delay_limit 100
 set eco_skew_clock core_clk
 set eco_skew_limit 0.8
 set eco_skew_margin 0.06
+# a delay cell on register clocks keeps their clock pins within this slew at the slow
+# corner, as the tree's leaves are kept for the 150 ps limit at the typical corner
+set eco_leaf_slew $far_leaf_slew
 set eco_sram_delay_limit 2
 # nets that the repair changes are estimated from their global routes (flow/eco.tcl);
 # the partition meets its targets without it (signoff-clean-8) and is left as it was
 set eco_net_estimate 1
 # a round whose repair ends worse than it began keeps the database it read (flow/eco.tcl)
 set eco_keep_worse 0
+# Two rounds (eco_rounds_cotdr in the Makefile). On signoff-clean-18 the one round read
+# +0.165 ns at its end and the extraction after its reroute -0.951 ns, because every net
+# that the repair touched was estimated from its global route, and the long nets of the
+# register block's read paths were routed at up to 2.5 times that estimate. The second
+# round repairs on the extraction of the first one's routes: it estimates nothing, so a
+# resized cell keeps its nets' extracted wires, and it only sizes and swaps, adding no
+# long-net buffer whose new net it would read as its pins alone.
+if {[info exists ::env(ECO_IN)] && $::env(ECO_IN) ne "6_2_route"} {
+  set eco_net_estimate 0
+  unset eco_long_net_cap
+}
 
 # SRAM inputs over this slew at the slow corner after hold repair get a buffer
 set eco_sram_input_slew 0.50

@@ -37,9 +37,58 @@ proc hold_unchanged {before} {
   return $held
 }
 
+# Register clock delay cells over the clock slew
+# flow/eco.tcl picks a leaf's delay cell by its delay alone. On signoff-clean-18 buf_1
+# and delay cells in front of two to eight registers left 34 clock pins at up to 245 ps
+# at the typical corner, against the limit of 150 ps. Before the new cells are placed,
+# each eco_early_* cell whose registers' clock pins are over eco_leaf_slew at the slow
+# corner hands the half of them furthest along x to a second cell of its own kind on
+# the same leaf net, until each is within the slew or drives one register.
+proc split_leaf_delays {} {
+  global eco_leaf_slew
+  if {![info exists eco_leaf_slew]} return
+  set block [ord::get_db_block]
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[string match eco_early_* [$inst getName]]} { lappend queue $inst }
+  }
+  set splits 0
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    }
+    if {[llength $loads] < 2} continue
+    sta::worst_slack_cmd max
+    set slew [tcl::mathfunc::max {*}[lmap load $loads { get_property [get_pins [lindex $load 2]] slew_max }]]
+    if {$slew <= $eco_leaf_slew} continue
+    set loads [lsort -integer -index 1 $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    foreach load $moved {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    incr splits
+    set master [[$inst getMaster] getName]
+    set cell [lindex [insert_cell $in_net [lmap load $moved { lindex $load 2 }] \
+      eco_early_split_$splits eco_early_split_net_$splits $master] 0]
+    utl::info FLW 551 [format "%s: %.3f ns of clock slew on %d registers, %d of them to %s" \
+      [$inst getName] $slew [llength $loads] [llength $moved] [$cell getName]]
+    lappend queue $inst $cell
+  }
+  utl::info FLW 552 "$splits register clock delay cells split for clock slew"
+}
+
 proc place_changed {before orient_before} {
   global detail_place_args eco_resize_move
   set block [ord::get_db_block]
+  split_leaf_delays
   set held [hold_unchanged $before]
   detailed_placement -incremental {*}$detail_place_args
   set reverted 0
@@ -84,4 +133,15 @@ proc partition_sink_ranges {} {
   }
   if {[llength $ranges] != 4} { utl::error FLW 538 "[llength $ranges] partition clock pins, not 4" }
   return $ranges
+}
+
+# Slew and load on the extraction
+# Nothing after the tree's electrical repair looks at data slew again: on
+# signoff-clean-18 the enables of two ADC FIFO clock gates, each a nor3_1 driving one
+# gate pin, reached 3.02 and 2.71 ns against the limit of 2.507 ns. The first round
+# repairs slew and load once more on the extraction, with a tenth of margin.
+proc after_repair {} {
+  global eco_net_estimate
+  if {!$eco_net_estimate} return
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
 }

@@ -78,7 +78,8 @@ module shot_sequencer (
   logic [17:0] settle_at;
   logic [23:0] shot_last;
   logic [14:0] shots_last;
-  logic [18:0] bins_last;
+  // the last bin's final sample is {bins_last_hi, 6'h3f}: only the high bits are kept
+  logic [12:0] bins_last_hi;
 
   // shot progress
   logic [23:0] sample;
@@ -205,7 +206,7 @@ module shot_sequencer (
       settle_at  <= 18'(leak_start_c) + 18'({leak_half_c, 1'b0}) + 18'd32;
       shot_last  <= shot_len_c - 24'd1;
       shots_last <= shots_c - 15'd1;
-      bins_last  <= {13'(cfg_acq_bin) + 13'(cfg_bins), 6'd0} - 19'd1;
+      bins_last_hi <= 13'(cfg_acq_bin) + 13'(cfg_bins) - 13'd1;
     end
   end
 
@@ -319,7 +320,7 @@ module shot_sequencer (
             done_mask         <= '0;
           end
         end
-        if (last_shot_started && sample == 24'(bins_last)) begin
+        if (last_shot_started && sample == 24'({bins_last_hi, 6'h3f})) begin
           last_bins_passed <= 1'b1;
         end
       end
