@@ -75,9 +75,26 @@ proc split_leaf_delays {} {
       $iterm connect $in_net
     }
     incr splits
-    set master [[$inst getMaster] getName]
-    set cell [lindex [insert_cell $in_net [lmap load $moved { lindex $load 2 }] \
-      eco_early_split_$splits eco_early_split_net_$splits $master] 0]
+    # A cell of the same kind at the centre of the registers that it takes. This runs
+    # before flow/eco.tcl defines insert_cell too, when a second round legalizes.
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set x 0.0
+    set y 0.0
+    foreach load $moved {
+      lassign [[lindex $load 0] getAvgXY] found px py
+      set x [expr {$x + double($px) / $units / [llength $moved]}]
+      set y [expr {$y + double($py) / $units / [llength $moved]}]
+    }
+    set pins [get_pins [lmap load $moved { lindex $load 2 }]]
+    insert_buffer -buffer_cell [[$inst getMaster] getName] -net [get_nets [$in_net getName]] \
+      -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_early_split_$splits -net_name eco_early_split_net_$splits
+    set cell ""
+    foreach iterm [[[lindex $moved 0 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set cell [$iterm getInst] }
+    }
+    [[$cell findITerm A] getNet] setSigType CLOCK
+    [[$cell findITerm X] getNet] setSigType CLOCK
     utl::info FLW 551 [format "%s: %.3f ns of clock slew on %d registers, %d of them to %s" \
       [$inst getName] $slew [llength $loads] [llength $moved] [$cell getName]]
     lappend queue $inst $cell
