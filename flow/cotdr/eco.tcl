@@ -157,8 +157,77 @@ proc partition_sink_ranges {} {
 # signoff-clean-18 the enables of two ADC FIFO clock gates, each a nor3_1 driving one
 # gate pin, reached 3.02 and 2.71 ns against the limit of 2.507 ns. The first round
 # repairs slew and load once more on the extraction, with a tenth of margin.
+#
+# Hold cells on failing setup paths
+# Hold repair before routing puts its delay cells where the paths that it mends meet,
+# often on a stretch that setup-critical paths share. On signoff-clean-18 the read
+# path into core_rdata[22] (-0.951 ns) crossed two such cells, hold16029 and hold16030,
+# 1.34 ns at the slow corner; in the final database the hold paths through them had
+# +0.585 and +0.358 ns at the fast corner, so that neither was needed any more. The
+# rounds on the extraction take out each delay cell that the hold repair made (hold*)
+# on a path short of the setup margin, and put it back unless every pin that it drove
+# keeps the hold margin at both corners without it.
+proc remove_setup_hold_cells {} {
+  global eco_setup_margin eco_hold_margin
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+  set cells [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $eco_setup_margin] {
+    foreach pin [[$path path] pins] {
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL"} continue
+      set inst [$db_pin getInst]
+      if {[string match hold* [$inst getName]] && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  set removed 0
+  set kept 0
+  dict for {name inst} $cells {
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    if {[llength [$out_net getBTerms]]} continue
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+    }
+    set load_names [lmap iterm $loads {
+      string cat [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] }]
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    foreach iterm $loads { $iterm disconnect }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    foreach iterm $loads { $iterm connect $in_net }
+    sta::worst_slack_cmd min
+    set hold 1e9
+    foreach load $load_names {
+      set slack [get_property [get_pins $load] slack_min]
+      if {$slack ne ""} { set hold [expr {min($hold, $slack)}] }
+    }
+    if {$hold >= $eco_hold_margin} {
+      incr removed
+      utl::info FLW 553 [format "%s (%s) taken out, hold %.3f ns at its loads" $name $master $hold]
+      continue
+    }
+    insert_buffer -buffer_cell $master -net [get_nets [$in_net getName]] -load_pins [get_pins $load_names] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name ${name}_kept -net_name ${name}_kept_net
+    incr kept
+  }
+  sta::worst_slack_cmd max
+  utl::info FLW 554 "$removed hold cells taken out of failing setup paths, $kept put back"
+}
+
+# The first round repairs slew and load, the later ones take hold cells off setup paths.
 proc after_repair {} {
   global eco_net_estimate
-  if {!$eco_net_estimate} return
+  if {!$eco_net_estimate} {
+    remove_setup_hold_cells
+    return
+  }
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
