@@ -167,21 +167,36 @@ proc partition_sink_ranges {} {
 # rounds on the extraction take out each delay cell that the hold repair made (hold*)
 # on a path short of the setup margin, and put it back unless every pin that it drove
 # keeps the hold margin at both corners without it.
-proc remove_setup_hold_cells {} {
-  global eco_setup_margin eco_hold_margin
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
+# The cells are found on the extraction that the round reads, before any repair: the
+# setup repair's own figure is no guide, since it read +0.169 ns at its end in the trial
+# of the second round on signoff-clean-18's database, from -0.978 ns at its start.
+proc setup_hold_cells {} {
+  global eco_setup_margin
   sta::worst_slack_cmd max
-  set cells [dict create]
+  set names {}
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
                   -slack_max $eco_setup_margin] {
     foreach pin [[$path path] pins] {
       set db_pin [sta::sta_to_db_pin $pin]
       if {$db_pin eq "NULL"} continue
       set inst [$db_pin getInst]
-      if {[string match hold* [$inst getName]] && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
-        dict set cells [$inst getName] $inst
+      if {[string match hold* [$inst getName]] && [string match sg13g2_dlygate* [[$inst getMaster] getName]] &&
+          [$inst getName] ni $names} {
+        lappend names [$inst getName]
       }
+    }
+  }
+  return $names
+}
+proc remove_setup_hold_cells {names} {
+  global eco_hold_margin
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set cells [dict create]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      dict set cells $name $inst
     }
   }
   set removed 0
@@ -226,8 +241,10 @@ proc remove_setup_hold_cells {} {
 proc after_repair {} {
   global eco_net_estimate
   if {!$eco_net_estimate} {
-    remove_setup_hold_cells
+    remove_setup_hold_cells $::setup_hold_cells
     return
   }
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
+set setup_hold_cells {}
+if {!$eco_net_estimate} { set setup_hold_cells [setup_hold_cells] }
