@@ -41,19 +41,18 @@ set cts_slew_margin 20
 set cts_setup_margin 0.2
 set cts_hold_margin 0.08
 set cts_remove_chains 1
-# The register block's read and clock-gate paths, the sequencer's derived thresholds
-# and the plan frequency gates lie along long nets across the band, whose routed
-# capacitance on signoff-clean-18 was up to 2.5 times the global-route estimate (in
-# the routed database of that run, the global-route estimate read core_rdata[22] at
-# +0.088 ns and the extraction at -0.965 ns; the placement estimate read the
-# g_write[9] clock gate at +0.919 ns and sign-off at -0.643 ns). Their capture pins are
-# repaired after the tree against 1.2 ns of setup uncertainty in place of the clock's
-# 0.221 ns (flow/cts_repair.tcl). The register block's reads from the register clock
-# domain are bounded by a path delay, which takes no clock uncertainty, and are left to
-# the routed repair's second round (below).
-set setup_hotspots {func {{u_reg_block.core_rdata*/CLK u_reg_block.u_core_registers.g_write*u_icg/CLK
-  *u_freq_gate.u_icg/CLK u_shot_sequencer.shot_last*/CLK u_shot_sequencer.bins_last_hi*/CLK
-  u_shot_sequencer.settle_at*/CLK u_shot_sequencer.leak_*/CLK u_trace_readout.last_bin*/CLK} 1.2}}
+# No extra setup uncertainty after the tree. On signoff-clean-19, 1.2 ns on the capture
+# pins of the register block's reads and clock gates, the sequencer's thresholds and
+# the plan frequency gates made the repair after the tree insert 383 buffers and size
+# up 262 cells (18 and 34 on signoff-clean-18), the top reached global routing with
+# 41,708 cells (40,678), and detailed routing kept 557 violations after two antenna
+# rounds; 317 of the 395 markers after the first antenna round lay in one 100 um
+# square at x 1,540 to 1,640 um and y 1,200 to 1,300 um, whose cells, 73 hold cells
+# and sequencer logic among them, covered 70% of its area (53% on signoff-clean-18).
+# Whether that crowding came from this repair or from the placement of the new
+# sequencer netlist was not separated. The long-net paths are left to the routed
+# repair's rounds (below).
+set setup_hotspots {}
 
 # global route
 # With the retimed drift tracker the band holds 38,000 cells. At the partition's
