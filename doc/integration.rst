@@ -9,9 +9,12 @@ specification and its interface specification. The figures are measured on the
 routed top and partition of run signoff-clean-12 (release 1.2), in which both
 levels are signed off, flat across the hierarchy. That layout holds the RTL
 before the sequencer's probe-pulse and ``bins_done`` changes and the present
-FIR taps. The present RTL's partition is signed off (run signoff-clean-18),
-but its top is not: that run's top missed setup, clock-pin slew and data slew
-at sign-off, so these figures are not measured on the present RTL.
+FIR taps. The present RTL's partition passed sign-off on run
+signoff-clean-18 and failed its rtl check on run signoff-clean-19 with the
+same netlist, and the top is not signed off: signoff-clean-18's top missed
+setup, clock-pin slew and data slew at sign-off, and signoff-clean-19's top
+stopped in detailed routing, so these figures are not measured on the
+present RTL.
 
 Pins
 ----
@@ -453,7 +456,11 @@ Still open
   sign-off failed on setup (-0.951 ns at the slow corner), clock-pin and
   data slew, and one register whose next state differs from the RTL by the
   sign-off's proof (signoff/pending), and the hand-off views and the figures
-  here are still those of release 1.2.
+  here are still those of release 1.2. Run signoff-clean-19, on the present
+  RTL and flow, stopped in the top's detailed routing with 557 violations.
+* The partition's sign-off failed its rtl check on run signoff-clean-19, on
+  16 FIR accumulator registers behind product-sum bits that synthesis drops
+  (signoff/pending, row tone_channel:rtl).
 * The top testbench does not reach the FIR output clamp, which no bin takes
   within the programming rules; the partition testbench reaches it.
 * Design review DR22 (a void at the cycle after a leak-through window's last

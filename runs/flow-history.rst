@@ -52,3 +52,9 @@ that decided it; runs.rst has the run table.
   registers lie over 1,000 um apart and arrive after every other core_clk
   sink its clock from further up its branch, through a buffer at the driver
   of the net that it taps (2026-12-30-signoff-clean-18.rst).
+* Since commit 231f032, the top's routed repair runs in two rounds. The
+  first also repairs slew and load on the extraction and splits register
+  clock delay cells whose registers are over far_leaf_slew; the second reads
+  the extraction of the first one's routes, estimates nothing, takes the hold
+  repair's delay cells off failing setup paths where hold keeps its margin,
+  and only sizes and swaps (2026-12-31-signoff-clean-19.rst).

@@ -564,6 +564,46 @@ the placed standard-cell area.
      - 0
      - 40,851
      - 639,612
+   * - signoff-clean-19
+     - 4594ec4 (231f032 from the routed repair)
+     - tone_channel
+     - sign-off, SIGNOFF FAIL (rtl), signoff-clean-18's partition
+     - +0.041 / 0
+     - +0.024
+     - 0
+     - 0
+     - 31,780
+     - 523,752
+   * - signoff-clean-19
+     - 4594ec4
+     - cotdr
+     - detailed routing, stopped with 557 violations
+     - -0.454 / -13.562 (global route)
+     - +0.006 (global route)
+     - 0
+     - 557
+     - 41,708 (global route)
+     - n/a
+   * - x2
+     - 4594ec4 on signoff-clean-18
+     - cotdr
+     - routed repair round 2, final
+     - -0.339 / -0.690
+     - +0.041
+     - 0
+     - 18
+     - n/a
+     - n/a
+   * - x3
+     - 231f032 on signoff-clean-18
+     - cotdr
+     - routed repair round 2, final
+     - -0.227 / -0.435
+     - +0.041
+     - 0
+     - 0
+     - n/a
+     - n/a
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -649,6 +689,14 @@ register clocks, and its sign-off failed on setup, clock-pin slew, data slew
 and one register's next state against the RTL
 (2026-12-30-signoff-clean-18.rst). signoff-clean-17, at 93d3436, was stopped
 in the partition's routing and has no row.
+signoff-clean-19 is ``make signoff`` at the same thread counts at 4594ec4,
+with the partition's build copied from signoff-clean-18 (the same inputs, so
+make rebuilt nothing of it) and the routed-repair script of 231f032. The
+top stopped in detailed routing; the partition's sign-off failed rtl on the
+netlist that passed on signoff-clean-18. x2 and x3 are trials at 4 threads
+of the routed repair's second round on signoff-clean-18's routed database,
+after x1, its first round at 231f032; their timing is from the flow's final
+report (2026-12-31-signoff-clean-19.rst).
 
 Records
 -------
@@ -721,6 +769,11 @@ Records
   repair's buffering of long nets of a few loads.
 * flow-history.rst: how the top's flow came to be, from the README of
   release 1.2.
+* 2026-12-31-signoff-clean-19.rst: the global-route estimate against the
+  extraction on signoff-clean-18's failing paths; the routed repair in two
+  rounds, the split of register clock delay cells and the hold cells taken
+  off setup paths, in trials x1 to x3; signoff-clean-19 stopped in the top's
+  detailed routing.
 * 2026-12-30-signoff-clean-18.rst: the late plan frequency gates clocked
   from further up the tree (trials w17 and w17b); the top routed with 748
   cells changed by its repair, and its sign-off failed on setup, slew and one
