@@ -146,12 +146,13 @@ signoff-clean-18):
   and design, size, structure, antenna, crossings, placement, routing,
   equiv, bench, grid, parasitics and corners passed.
 * x3: slack failed at setup -0.227 ns (func, 3 endpoints, -0.436 ns in all;
-  shift 2 endpoints), electrical passed (19 of 19), and size, structure,
-  antenna, crossings, placement, routing, equiv, parasitics and corners
-  passed.
+  shift 2 endpoints), and design, size, structure, antenna, equiv,
+  placement, grid, crossings, electrical (19 of 19), parasitics, corners,
+  bench and routing passed.
 
-The groups that these two runs had not ended when this record was written
-are not reported here.
+The clocks group (the clock-pin slew that the split of delay cells is for),
+rtl, drc, lvs, power and the other groups had not ended in either run when this record was written, after 100 minutes for x2 and 60
+for x3 with DRC running; they are not reported here.
 
 What comes next
 ---------------
