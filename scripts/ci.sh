@@ -56,6 +56,7 @@ step four_state_fault bash tests/faults/four_state_unreset.sh
 step cordic_stages bash tests/cordic/run.sh "$out/cordic"
 step multiplier bash tests/multiplier/run.sh "$out/multiplier"
 step event_counter bash tests/event_counter/run.sh "$out/event_counter"
+step fir_product bash tests/fir_product/run.sh "$out/fir_product"
 # The top's mutants take about ten minutes, so they run beside the flow steps.
 signoff_function cotdr > "$out/function_cotdr.log" 2>&1 &
 top_function=$!

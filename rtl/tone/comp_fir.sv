@@ -183,9 +183,14 @@ module comp_fir
   end
 
   // Booth multiply, left in carry-save form for the accumulator to add, so
-  // this stage has no carry chain
-  logic [35:0] product_sum [4];
-  logic [35:0] product_carry [4];
+  // this stage has no carry chain. Whatever the digits and the folded sample,
+  // level_4[0][35:32] is 4'hf and level_4[1][35:33] is zero (proved for every
+  // value of both by tests/fir_product), so only the bits below are registered
+  // and the accumulator adds the ones back as a constant.
+  localparam logic [3:0] PRODUCT_SUM_TOP = 4'hf;
+
+  logic [31:0] product_sum [4];
+  logic [32:0] product_carry [4];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_multiply
     logic [6:0][35:0] row;
@@ -226,8 +231,8 @@ module comp_fir
     assign level_4[1] = majority(level_3[0], level_3[1], level_3[2]) << 1;
 
     always_ff @(posedge product_clk) begin
-      product_sum[lane]   <= level_4[0];
-      product_carry[lane] <= level_4[1];
+      product_sum[lane]   <= level_4[0][31:0];
+      product_carry[lane] <= level_4[1][32:0];
     end
   end
 
@@ -241,7 +246,8 @@ module comp_fir
 
   always_ff @(posedge sum_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      sum[lane] <= (product_first ? 36'd0 : sum[lane]) + product_sum[lane] + product_carry[lane];
+      sum[lane] <= (product_first ? 36'd0 : sum[lane]) + {PRODUCT_SUM_TOP, product_sum[lane]}
+                   + 36'(product_carry[lane]);
     end
   end
 
