@@ -88,12 +88,14 @@ run_stage = $(2) LEVEL=$(1) $(OPENROAD) $(3) > build/$(1)/logs/$(4).log 2>&1 || 
 
 # Rounds of timing repair on the routed database, each on parasitics extracted from
 # the round before: the databases of the rounds before the last, which writes
-# 6_3_eco. The top repairs in two. Its second and third rounds of signoff-clean-9,
+# 6_3_eco. The top repairs in three. Its second and third rounds of signoff-clean-9,
 # trial Y and signoff-clean-10 (runs/2026-12-28-views.rst) repaired on estimates as
-# the first does and ended below their start; the second round now repairs on the
-# extraction alone (flow/cotdr/backend.tcl, routed repair).
+# the first does and ended below their start; the rounds after the first now repair
+# on the extraction alone (flow/cotdr/backend.tcl, routed repair). On signoff-clean-18's
+# routed top, the second round ended at -0.227 ns (trial x3 of signoff-clean-19) and a
+# third on its extraction at +0.117 ns (trial x4 of signoff-clean-20).
 eco_rounds_tone_channel :=
-eco_rounds_cotdr := 6_3_eco_1
+eco_rounds_cotdr := 6_3_eco_1 6_3_eco_2
 
 # Sessions of the global-route stage. A level that repairs there (grt_repair in its
 # backend settings) takes two, the first with buffering.

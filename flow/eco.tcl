@@ -29,6 +29,17 @@ proc worst_hold {scene} {
   return $worst
 }
 
+# slow-corner load of a net, in pF
+proc net_load {net} {
+  sta::redirect_string_begin
+  report_net -corner func_slow -digits 4 [get_full_name $net]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: \S+-(\S+)} $text -> load]} {
+    utl::error FLW 524 "no load capacitance for net [get_full_name $net]"
+  }
+  return $load
+}
+
 # level steps
 # after_repair runs once the repairs are done, and place_changed legalizes the cells
 # that they added or resized. A level may give a flow/LEVEL/eco.tcl that replaces
@@ -178,15 +189,6 @@ utl::info FLW 515 "$advanced SRAM clock delay buffers taken out"
 # the trial of run top-10 the register read path into core_rdata[0] missed by 0.277 ns
 # through an a22oi_1 and a nand4_1 (the kit's only sizes) that drive 64 and 72 fF to
 # one load each, at 0.83 and 1.49 ns.
-proc net_load {net} {
-  sta::redirect_string_begin
-  report_net -corner func_slow -digits 4 [get_full_name $net]
-  set text [sta::redirect_string_end]
-  if {![regexp {Total capacitance: \S+-(\S+)} $text -> load]} {
-    utl::error FLW 524 "no load capacitance for net [get_full_name $net]"
-  }
-  return $load
-}
 # A level may give eco_long_net_fanout to take nets of a few loads too, buffered as a
 # whole at their driver where that is a gate or register and the load is over
 # eco_long_net_fanout_cap: on trial 3 of run top-13, CORDIC stage 0's out_x[11], an

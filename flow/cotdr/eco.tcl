@@ -237,14 +237,81 @@ proc remove_setup_hold_cells {names} {
   utl::info FLW 554 "$removed hold cells taken out of failing setup paths, $kept put back"
 }
 
-# The first round repairs slew and load, the later ones take hold cells off setup paths.
+# Registers that launch failing setup paths into a large load
+# In trial x3 of signoff-clean-19 the worst path, plan_addr[7] to core_rdata[10] at
+# -0.227 ns, began at an sdfrbpq_1 that drove 176 fF to six loads with 0.999 ns of
+# clock-to-output; the same database with that register at sdfrbpq_2 read +0.107 ns on
+# the same wires. Every register that launches a path short of the setup margin on the
+# extraction that the round reads, and whose output load is over
+# eco_register_upsize_cap, takes its family's next size after the repair where the
+# repair left it at the smallest, unless the hold slack at its output then falls under
+# the hold margin. In trial x5 of signoff-clean-20 (x3 again with this step) the repair
+# itself had resized three of the four such registers and this step took the fourth;
+# setup ended at -0.191 ns against x3's -0.227 ns, and plan_addr[7] was still at
+# sdfrbpq_1 after legalization, which gives a resized cell back its size where it finds
+# no room.
+set eco_register_upsize_cap 0.050
+proc upsize_candidates {} {
+  global eco_setup_margin eco_register_upsize_cap
+  sta::worst_slack_cmd max
+  set db [ord::get_db]
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $eco_setup_margin] {
+    set start [sta::sta_to_db_pin [get_property $path startpoint]]
+    if {$start eq "NULL"} continue
+    set inst [$start getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_s?dfrbpq?n?)_1$} $master -> family] || [$db findMaster ${family}_2] eq "NULL" ||
+        [$inst getName] in $names} continue
+    set output [get_pins [string map {\\ {}} [$inst getName]]/Q]
+    if {[net_load [get_nets -of_objects $output]] > $eco_register_upsize_cap} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+proc upsize_registers {names} {
+  global eco_hold_margin
+  set block [ord::get_db_block]
+  set upsized 0
+  set kept 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_1$} $master -> family]} {
+      utl::info FLW 558 "$name left at $master, which the repair chose"
+      continue
+    }
+    set cell [get_cells [string map {\\ {}} $name]]
+    replace_cell $cell ${family}_2
+    sta::worst_slack_cmd min
+    set hold [get_property [get_pins [string map {\\ {}} $name]/Q] slack_min]
+    if {$hold ne "" && $hold < $eco_hold_margin} {
+      replace_cell $cell $master
+      incr kept
+      utl::info FLW 556 [format "%s kept at %s: hold %.3f ns at its output as %s_2" $name $master $hold $family]
+      continue
+    }
+    incr upsized
+    utl::info FLW 555 "$name from $master to ${family}_2"
+  }
+  sta::worst_slack_cmd max
+  utl::info FLW 557 "$upsized launching registers upsized, $kept kept for hold"
+}
+
+# The first round repairs slew and load, the later ones take hold cells off setup paths;
+# both upsize the launching registers found at their start.
 proc after_repair {} {
   global eco_net_estimate
   if {!$eco_net_estimate} {
     remove_setup_hold_cells $::setup_hold_cells
-    return
+  } else {
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
   }
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  upsize_registers $::upsize_candidates
 }
 set setup_hold_cells {}
 if {!$eco_net_estimate} { set setup_hold_cells [setup_hold_cells] }
+set upsize_candidates [upsize_candidates]
