@@ -314,4 +314,12 @@ proc after_repair {} {
 }
 set setup_hold_cells {}
 if {!$eco_net_estimate} { set setup_hold_cells [setup_hold_cells] }
+# Early register clocks in the first round only. A later round reads a net that it
+# makes as its pins alone, and in the second round of signoff-clean-20 the step put
+# 798 more delay cells on 1,705 register clocks, behind the first round's, with its
+# own figures at +0.151 ns of setup and +0.007 ns of hold; the final extraction read a
+# core clock skew of 2.74 ns and hold at -0.440 ns (slow) into the drift tracker's
+# meas_hold registers, which sit behind such cells. That cause is read from the logs
+# and the final report, not shown by a run without the step.
+if {!$eco_net_estimate} { unset -nocomplain eco_leaf_delay_cells }
 set upsize_candidates [upsize_candidates]
