@@ -604,6 +604,46 @@ the placed standard-cell area.
      - 0
      - n/a
      - n/a
+   * - signoff-clean-20
+     - 8cb5d5b (5fc96c4 for signoff/pending)
+     - tone_channel
+     - sign-off, SIGNOFF FAIL (rtl, only its stale pending row)
+     - +0.101 / 0
+     - +0.036
+     - 0
+     - 0
+     - 31,634
+     - 517,550
+   * - signoff-clean-20
+     - 8cb5d5b
+     - cotdr
+     - sign-off, SIGNOFF FAIL (slack, clocks)
+     - -0.301 / -1.543
+     - -0.208 (-0.440 at the slow corner)
+     - 0
+     - 0
+     - 43,084
+     - n/a
+   * - x4
+     - 8cb5d5b on x3
+     - cotdr
+     - routed repair round 3, final
+     - +0.117 / 0
+     - +0.041
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - x5
+     - 03bb468 without its FLW-0558 line, on x1
+     - cotdr
+     - routed repair round 2, final
+     - -0.191 / -0.360
+     - +0.041
+     - 0
+     - 0
+     - n/a
+     - n/a
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -697,6 +737,10 @@ netlist that passed on signoff-clean-18. x2 and x3 are trials at 4 threads
 of the routed repair's second round on signoff-clean-18's routed database,
 after x1, its first round at 231f032; their timing is from the flow's final
 report (2026-12-31-signoff-clean-19.rst).
+signoff-clean-20 is ``make signoff`` at the same thread counts at 8cb5d5b,
+from an empty build folder. Cells are without fill. x4 and x5 are trials at 4
+threads on signoff-clean-18's routed database; their timing is from the
+flow's final report (2026-12-31-signoff-clean-20.rst).
 
 Records
 -------
@@ -769,6 +813,10 @@ Records
   repair's buffering of long nets of a few loads.
 * flow-history.rst: how the top's flow came to be, from the README of
   release 1.2.
+* 2026-12-31-signoff-clean-20.rst: both levels rebuilt at 8cb5d5b; the
+  top's sign-off failed slack and clocks after the routed repair's second
+  round put delay cells on register clocks timed without their wires; a
+  third round in trial x4 and the register upsizing in trial x5.
 * 2026-12-31-signoff-clean-19.rst: the global-route estimate against the
   extraction on signoff-clean-18's failing paths; the routed repair in two
   rounds, the split of register clock delay cells and the hold cells taken
