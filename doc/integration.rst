@@ -9,12 +9,10 @@ specification and its interface specification. The figures are measured on the
 routed top and partition of run signoff-clean-12 (release 1.2), in which both
 levels are signed off, flat across the hierarchy. That layout holds the RTL
 before the sequencer's probe-pulse and ``bins_done`` changes and the present
-FIR taps. The present RTL's partition passed sign-off on run
-signoff-clean-18 and failed its rtl check on run signoff-clean-19 with the
-same netlist, and the top is not signed off: signoff-clean-18's top missed
-setup, clock-pin slew and data slew at sign-off, and signoff-clean-19's top
-stopped in detailed routing, so these figures are not measured on the
-present RTL.
+FIR taps. On run signoff-clean-20 (commit 8cb5d5b) both levels were built on
+the present RTL: the partition's sign-off failed only on a stale pending row,
+and the top's failed setup, hold and clock slew and skew, so these figures are
+not measured on the present RTL.
 
 Pins
 ----
@@ -452,15 +450,14 @@ layout's own timing:
 Still open
 ----------
 
-* The top of the present RTL is not signed off. On run signoff-clean-18 its
-  sign-off failed on setup (-0.951 ns at the slow corner), clock-pin and
-  data slew, and one register whose next state differs from the RTL by the
-  sign-off's proof (signoff/pending), and the hand-off views and the figures
-  here are still those of release 1.2. Run signoff-clean-19, on the present
-  RTL and flow, stopped in the top's detailed routing with 557 violations.
-* The partition's sign-off failed its rtl check on run signoff-clean-19, on
-  16 FIR accumulator registers behind product-sum bits that synthesis drops
-  (signoff/pending, row tone_channel:rtl).
+* The top of the present RTL is not signed off. On run signoff-clean-20 its
+  sign-off failed on setup (-0.301 ns at the slow corner), hold (-0.440 ns
+  at the slow corner into the drift tracker's meas_hold registers), clock-pin
+  slew and core_clk port skew (signoff/pending), and the hand-off views and
+  the figures here are still those of release 1.2.
+* The partition of the present RTL has no SIGNOFF PASS yet: on run
+  signoff-clean-20 its only failure was a pending row with nothing under it,
+  which is now removed.
 * The top testbench does not reach the FIR output clamp, which no bin takes
   within the programming rules; the partition testbench reaches it.
 * Design review DR22 (a void at the cycle after a leak-through window's last
