@@ -10,9 +10,10 @@ routed top and partition of run signoff-clean-12 (release 1.2), in which both
 levels are signed off, flat across the hierarchy. That layout holds the RTL
 before the sequencer's probe-pulse and ``bins_done`` changes and the present
 FIR taps. On run signoff-clean-20 (commit 8cb5d5b) both levels were built on
-the present RTL: the partition's sign-off failed only on a stale pending row,
-and the top's failed setup, hold and clock slew and skew, so these figures are
-not measured on the present RTL.
+the present RTL: the partition is signed off on that build (SIGNOFF PASS once
+a stale pending row was removed), and the top's sign-off failed setup, hold
+and clock slew and skew, so these figures are not measured on the present
+RTL.
 
 Pins
 ----
@@ -455,9 +456,6 @@ Still open
   at the slow corner into the drift tracker's meas_hold registers), clock-pin
   slew and core_clk port skew (signoff/pending), and the hand-off views and
   the figures here are still those of release 1.2.
-* The partition of the present RTL has no SIGNOFF PASS yet: on run
-  signoff-clean-20 its only failure was a pending row with nothing under it,
-  which is now removed.
 * The top testbench does not reach the FIR output clamp, which no bin takes
   within the programming rules; the partition testbench reaches it.
 * Design review DR22 (a void at the cycle after a leak-through window's last

@@ -69,20 +69,21 @@ Trials x4 and x5 (signoff-clean-18's routed top, RTL of 1e009a7, 4 threads)
 Verdicts
 --------
 
-When this record was written (14:48 UTC):
-
 * The partition's sign-off in the run: SIGNOFF FAIL, 28 groups passed, rtl
-  failed only on the stale row tone_channel:rtl. Its second run without the
-  row had passed 19 groups and failed none, and had not ended.
-* The top's sign-off: slack and clocks failed; design, size, structure,
-  crossings, antenna, placement, equiv, grid, lvs, routing, coverage,
-  electrical, parasitics, corners, macros, power, bench, ir, rtl,
-  constrained, sdc and exceptions passed; the rest had not ended. clocks:
-  clock-pin slew 238.9 ps at the typical corner against 150 ps on 43 of
-  4,119 pins, and core_clk port skew 0.537 ns against 0.5 ns on 2 of 70 port
-  registers.
-* The project's own scripts: four_state, scan_shift, scan_shift_faults and
-  flat_timing_faults passed; flat_timing failed (the same setup and hold
-  misses); physical and its faults had not run.
+  failed only on the stale row tone_channel:rtl.
+* The partition's sign-off run again on the same build folder, with
+  signoff/pending of 5fc96c4 (``signoff run signoff/tone_channel.toml -j 4``
+  into a folder of its own): SIGNOFF PASS, 30 groups passed, lock, frozen,
+  rebuilt and levels not applicable; setup +0.101 ns, hold +0.036 ns.
+* The top's sign-off: SIGNOFF FAIL, 26 groups passed; slack, clocks and
+  levels failed. levels read the partition's report of the run's first
+  sign-off (FAIL on the stale row), not the second. clocks: clock-pin slew
+  238.9 ps at the typical corner against 150 ps on 43 of 4,119 pins, and
+  core_clk port skew 0.537 ns against 0.5 ns on 2 of 70 port registers. rtl,
+  electrical, drc, lvs, gatesim, mutants and the rest passed.
+* ``make signoff``: 8 steps passed, 3 failed (signoff_tone_channel on the
+  stale row, flat_timing on the same setup and hold misses, signoff_cotdr);
+  four_state, scan_shift, scan_shift_faults, flat_timing_faults, physical
+  and physical_faults passed.
 
-Neither level is signed off at 8cb5d5b or later.
+The partition of the present RTL is signed off on this build; the top is not.

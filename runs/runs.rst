@@ -607,7 +607,7 @@ the placed standard-cell area.
    * - signoff-clean-20
      - 8cb5d5b (5fc96c4 for signoff/pending)
      - tone_channel
-     - sign-off, SIGNOFF FAIL (rtl, only its stale pending row)
+     - sign-off, SIGNOFF FAIL (rtl, only its stale pending row); SIGNOFF PASS run again without it
      - +0.101 / 0
      - +0.036
      - 0
@@ -617,7 +617,7 @@ the placed standard-cell area.
    * - signoff-clean-20
      - 8cb5d5b
      - cotdr
-     - sign-off, SIGNOFF FAIL (slack, clocks)
+     - sign-off, SIGNOFF FAIL (slack, clocks, levels)
      - -0.301 / -1.543
      - -0.208 (-0.440 at the slow corner)
      - 0
