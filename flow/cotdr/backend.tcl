@@ -124,13 +124,13 @@ set eco_sram_delay_limit 2
 set eco_net_estimate 1
 # a round whose repair ends worse than it began keeps the database it read (flow/eco.tcl)
 set eco_keep_worse 0
-# Two rounds (eco_rounds_cotdr in the Makefile). On signoff-clean-18 the one round read
+# Three rounds (eco_rounds_cotdr in the Makefile). On signoff-clean-18 the one round read
 # +0.165 ns at its end and the extraction after its reroute -0.951 ns, because every net
 # that the repair touched was estimated from its global route, and the long nets of the
-# register block's read paths were routed at up to 2.5 times that estimate. The second
-# round repairs on the extraction of the first one's routes: it estimates nothing, so a
-# resized cell keeps its nets' extracted wires, and it only sizes and swaps, adding no
-# long-net buffer whose new net it would read as its pins alone.
+# register block's read paths were routed at up to 2.5 times that estimate. The later
+# rounds repair on the extraction of the round before: they estimate nothing, so a
+# resized cell keeps its nets' extracted wires, and they only size and swap, adding no
+# long-net buffer whose new net they would read as its pins alone.
 if {[info exists ::env(ECO_IN)] && $::env(ECO_IN) ne "6_2_route"} {
   set eco_net_estimate 0
   unset eco_long_net_cap

@@ -102,12 +102,29 @@ proc split_leaf_delays {} {
   utl::info FLW 552 "$splits register clock delay cells split for clock slew"
 }
 
+# Legalization with the cells that the repair left alone held in place, and the
+# placement checks on its result. Where either fails, every cell that is not fixed is
+# legalized again and checked, so that a cell that the held ones leave no room for, or
+# an illegal place in the database read (reported at the start of the round, below),
+# is moved rather than stopping the round. The log lists the cells that failed.
+proc legalize {before} {
+  global detail_place_args
+  set held [hold_unchanged $before]
+  set failed [catch {detailed_placement -incremental {*}$detail_place_args} message]
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  if {!$failed} { set failed [catch {check_placement -verbose} message] }
+  if {$failed} {
+    utl::warn FLW 559 "legalization around [llength $held] held cells failed ($message): every movable cell legalized again"
+    detailed_placement -incremental {*}$detail_place_args
+    check_placement -verbose
+  }
+}
+
 proc place_changed {before orient_before} {
-  global detail_place_args eco_resize_move
+  global eco_resize_move
   set block [ord::get_db_block]
   split_leaf_delays
-  set held [hold_unchanged $before]
-  detailed_placement -incremental {*}$detail_place_args
+  legalize $before
   set reverted 0
   set units [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
@@ -125,12 +142,7 @@ proc place_changed {before orient_before} {
     lappend ::reverted_cells $inst
   }
   utl::info FLW 520 "$reverted resized cells took back their size and place"
-  if {$reverted} {
-    foreach inst $held { $inst setPlacementStatus PLACED }
-    set held [hold_unchanged $before]
-    detailed_placement -incremental {*}$detail_place_args
-  }
-  foreach inst $held { $inst setPlacementStatus PLACED }
+  if {$reverted} { legalize $before }
   utl::info FLW 521 [format "worst setup %.3f ns, hold %.3f ns (slow) and %.3f ns (fast) after placement" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [worst_hold func_slow] [worst_hold func_fast]]
 }
@@ -323,3 +335,13 @@ if {!$eco_net_estimate} { set setup_hold_cells [setup_hold_cells] }
 # and the final report, not shown by a run without the step.
 if {!$eco_net_estimate} { unset -nocomplain eco_leaf_delay_cells }
 set upsize_candidates [upsize_candidates]
+
+# the database as read
+# Every cell that the round leaves alone is held in place while the others are
+# legalized, so an illegal place in the database read would stay; the checks are
+# reported here, and legalize above moves such a cell if the checks still fail.
+if {[catch {check_placement -verbose} message]} {
+  utl::warn FLW 560 "$eco_in as read fails the placement checks: $message"
+} else {
+  utl::info FLW 561 "$eco_in as read passes the placement checks"
+}
