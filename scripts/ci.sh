@@ -65,6 +65,7 @@ step function_tone_channel signoff_function tone_channel
 step place_tone_channel make ci-place
 step floorplan_targets floorplan_targets
 step floorplan_check_fails floorplan_check_fails_on_bad_input
+step eco_legalize bash tests/eco_legalize/run.sh "$out/eco_legalize"
 step early_tone_channel signoff_early tone_channel build/tone_channel/4_place.odb
 step synth_cotdr make build/cotdr/1_synth.v
 step early_cotdr signoff_early cotdr build/cotdr/1_synth.v
