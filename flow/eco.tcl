@@ -794,11 +794,15 @@ if {[info exists eco_skew_limit] && [info exists eco_leaf_delay_cells]} {
   }
 }
 utl::info FLW 543 "$early_delays delay cells on $early_registers register clocks up to the skew floor"
-# What a later clock leaves is sized once more, on the paths into those registers.
+# What a later clock leaves is sized once more, on the paths into those registers, and
+# every cell added since the last legalization is placed: the delay cells, and the SRAM
+# input hold cells, which stay when the clock cell that they were added for is refused.
 if {$clock_delays || $sram_delays || $early_delays} {
   if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
     repair_setup -setup_margin $eco_setup_margin -skip_buffering
   }
+}
+if {$clock_delays || $sram_delays || $sram_hold_cells || $early_delays} {
   place_changed $before $orient_before
 }
 
