@@ -9,11 +9,11 @@ specification and its interface specification. The figures are measured on the
 routed top and partition of run signoff-clean-12 (release 1.2), in which both
 levels are signed off, flat across the hierarchy. That layout holds the RTL
 before the sequencer's probe-pulse and ``bins_done`` changes and the present
-FIR taps. On run signoff-clean-20 (commit 8cb5d5b) both levels were built on
-the present RTL: the partition is signed off on that build (SIGNOFF PASS once
-a stale pending row was removed), and the top's sign-off failed setup, hold
-and clock slew and skew, so these figures are not measured on the present
-RTL.
+FIR taps. On run signoff-clean-22 (commit 424a496) both levels were built on
+the present RTL and flow: the partition is signed off on that build, and the
+top is not (setup -0.141 ns at the slow corner on 6 endpoints, and a
+core_clk skew over every sink of 1.407 ns at the slow corner), so these
+figures are not measured on the present RTL.
 
 Pins
 ----
@@ -451,10 +451,11 @@ layout's own timing:
 Still open
 ----------
 
-* The top of the present RTL is not signed off. On run signoff-clean-20 its
-  sign-off failed on setup (-0.301 ns at the slow corner), hold (-0.440 ns
-  at the slow corner into the drift tracker's meas_hold registers), clock-pin
-  slew and core_clk port skew (signoff/pending), and the hand-off views and
+* The top of the present RTL is not signed off. On run signoff-clean-22 its
+  setup misses by -0.141 ns at the slow corner on 6 endpoints, from the
+  drift tracker's CORDIC stage 2 into stage 3 (signoff/pending), hold is
+  met, and the project's clock-tree check reads a core_clk skew over every
+  sink of 1.407 ns against 0.8 ns at the slow corner; the hand-off views and
   the figures here are still those of release 1.2.
 * The top testbench does not reach the FIR output clamp, which no bin takes
   within the programming rules; the partition testbench reaches it.

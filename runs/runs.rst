@@ -644,6 +644,26 @@ the placed standard-cell area.
      - 0
      - n/a
      - n/a
+   * - signoff-clean-22
+     - 424a496
+     - tone_channel
+     - sign-off, SIGNOFF PASS
+     - +0.101 / 0
+     - +0.036
+     - 0
+     - 0
+     - n/a
+     - 517,550
+   * - signoff-clean-22
+     - 424a496
+     - cotdr
+     - routed repair round 3, final; sign-off slack open, clocks failed on a stale pending row
+     - -0.141 / -0.673
+     - +0.031 (+0.070 at the slow corner)
+     - 0
+     - 0
+     - n/a
+     - n/a
 
 place-1 used the partition with the constant-multiplier FIR at 12 taps and the
 stock adder and multiplier mapping. place-2 used the multiply-accumulate FIR at
@@ -741,6 +761,12 @@ signoff-clean-20 is ``make signoff`` at the same thread counts at 8cb5d5b,
 from an empty build folder. Cells are without fill. x4 and x5 are trials at 4
 threads on signoff-clean-18's routed database; their timing is from the
 flow's final report (2026-12-31-signoff-clean-20.rst).
+``make signoff`` at 452423b from a clean checkout, run on other machines,
+stopped in the top's routed repair with DPL-0033 at the placement check of
+its third round; it has no row. signoff-clean-22 is
+``make signoff`` at the same thread counts at 424a496, from an empty build
+folder; the top's timing is from the flow's final report
+(2027-01-01-signoff-clean-22.rst).
 
 Records
 -------
@@ -813,6 +839,10 @@ Records
   repair's buffering of long nets of a few loads.
 * flow-history.rst: how the top's flow came to be, from the README of
   release 1.2.
+* 2027-01-01-signoff-clean-22.rst: both levels rebuilt at 424a496; the
+  top's routed repair ran its three rounds, one SRAM input hold cell kept
+  without its clock cell in the third; setup -0.141 ns on 6 endpoints, hold
+  met; the partition signed off.
 * 2026-12-31-signoff-clean-20.rst: both levels rebuilt at 8cb5d5b; the
   top's sign-off failed slack and clocks after the routed repair's second
   round put delay cells on register clocks timed without their wires; a
