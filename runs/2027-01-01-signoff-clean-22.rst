@@ -57,14 +57,12 @@ Sign-off of the top and the project's checks
   partitions' SRAM clocks to the CORDIC stage 2 registers behind the routed
   repair's register clock delay cells; the ADC capture check passed.
 * scan_shift and scan_shift_faults passed; four_state passed.
-* The top's sign-off, as far as it had gone when this record was written:
-  slack OPEN on the setup miss above (its pending row still gave
-  signoff-clean-20's figures), clocks FAIL only because the pending row
-  cotdr:clocks had nothing failing under it; design, size, structure,
-  antenna, equiv, placement, crossings, grid, bench, parasitics,
-  electrical, corners, lvs, routing, constrained, sdc and exceptions
-  passed. Its other groups (rtl, gatesim, mutants, drc, power, ir, macros,
-  levels, goals and the rest) had not ended when this record was written.
+* The top's sign-off: SIGNOFF FAIL, 27 groups passed (rtl, gatesim,
+  mutants, coverage, drc, lvs, routing, electrical, power, ir, levels and
+  goals among them); slack open on the setup miss above (its pending row
+  still gave signoff-clean-20's figures); clocks failed only because the
+  pending row cotdr:clocks had nothing failing under it.
+* physical, physical_faults and flat_timing_faults passed.
 * signoff/pending now carries cotdr:slack with this run's figures and no
   longer lists cotdr:clocks or top_layout (the layout of this run holds the
   present RTL and flow).
@@ -73,8 +71,10 @@ Verdicts
 --------
 
 * The partition: SIGNOFF PASS.
-* The top: not signed off; slack is open on 6 endpoints at -0.141 ns, and
-  its full verdict had not been given when this record was written.
-* ``make signoff``: build_tone_channel, build_cotdr, signoff_tone_channel,
-  four_state, scan_shift and scan_shift_faults passed; flat_timing failed;
-  the rest had not ended when this record was written.
+* The top: SIGNOFF FAIL, 27 groups passed; failed clocks on the stale
+  pending row alone; slack open on 6 endpoints at -0.141 ns. The top's
+  sign-off is being run again on the same build with signoff/pending of
+  3c2919b (``signoff run signoff/cotdr.toml -j 4`` into a folder of its
+  own); that run had not ended when this record was written.
+* ``make signoff``: 9 steps passed, 2 failed (flat_timing and
+  signoff_cotdr).
