@@ -455,8 +455,10 @@ Still open
   setup misses by -0.141 ns at the slow corner on 6 endpoints, from the
   drift tracker's CORDIC stage 2 into stage 3 (signoff/pending), hold is
   met, and the project's clock-tree check reads a core_clk skew over every
-  sink of 1.407 ns against 0.8 ns at the slow corner; the hand-off views and
-  the figures here are still those of release 1.2.
+  sink of 1.407 ns against 0.8 ns at the slow corner; the top's sign-off
+  run twice on that build passed rtl once and failed it once (66 registers
+  of the drift tracker's CORDIC stage 0), a difference not yet explained;
+  the hand-off views and the figures here are still those of release 1.2.
 * The top testbench does not reach the FIR output clamp, which no bin takes
   within the programming rules; the partition testbench reaches it.
 * Design review DR22 (a void at the cycle after a leak-through window's last

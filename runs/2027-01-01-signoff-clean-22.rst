@@ -72,9 +72,19 @@ Verdicts
 
 * The partition: SIGNOFF PASS.
 * The top: SIGNOFF FAIL, 27 groups passed; failed clocks on the stale
-  pending row alone; slack open on 6 endpoints at -0.141 ns. The top's
-  sign-off is being run again on the same build with signoff/pending of
-  3c2919b (``signoff run signoff/cotdr.toml -j 4`` into a folder of its
-  own); that run had not ended when this record was written.
+  pending row alone; slack open on 6 endpoints at -0.141 ns.
+* The top's sign-off run again on the same build folder with
+  signoff/pending of 3c2919b (``signoff run signoff/cotdr.toml -j 4`` into
+  a folder of its own): SIGNOFF FAIL, 28 groups passed, clocks among them;
+  slack open on the same 6 endpoints; rtl failed: "66 of 4151 registers'
+  next states differ from the RTL", all in the drift tracker's CORDIC stage
+  0 (u_drift_tracker.g_cordic[0].u_stage.out_x[10] and on), with the RTL
+  register u_drift_tracker.g_cordic[0].u_stage.in_x[25] without a partner.
+  The netlist and RTL are those on which the first sign-off passed rtl
+  (7 of 7 items); the second run's rtl folder holds one more reading of the
+  RTL than the first's (read_slang-optimised, whose read.log is empty).
+  The cause of the difference was not looked into in this run, and
+  whether the 66 registers differ in a reachable state is not known; it is
+  listed as open.
 * ``make signoff``: 9 steps passed, 2 failed (flat_timing and
   signoff_cotdr).

@@ -657,7 +657,7 @@ the placed standard-cell area.
    * - signoff-clean-22
      - 424a496
      - cotdr
-     - sign-off, SIGNOFF FAIL (clocks, only its stale pending row; slack open)
+     - sign-off, SIGNOFF FAIL (clocks, only its stale pending row; slack open); run again without the row, SIGNOFF FAIL (rtl; slack open)
      - -0.141 / -0.673
      - +0.031 (+0.070 at the slow corner)
      - 0
