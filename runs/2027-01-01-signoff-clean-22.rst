@@ -1,5 +1,5 @@
 signoff-clean-22: both levels rebuilt at 424a496; the top's routed repair ran its three rounds and the top was built to GDS
-===================================================================================================================
+===========================================================================================================================
 
 What ran
 --------
